@@ -319,6 +319,68 @@ flat run at the boundary. Until then the boundary is signed from the flat run.
 The slow edges on the west write-network wires were the top's repair's to fix,
 and the design's transition limit in the top's SDC did so on the release run.
 
+Cause on the release run
+------------------------
+
+``make view-probe`` writes trial views from the release run's databases and
+times the top on them (scripts/view_probe.tcl, 2 minutes). Its
+sessions are compared with the flat tables of the release run.
+
+**Setup into the slices.** The views are written with no input transition on
+the partitions' ports, so every setup and hold value is that of an ideal edge.
+Written with a 320 ps transition on the data inputs (``-max``, so that the hold
+values keep the ideal edge), the slow view's setup value at u_slice*/wn_data[89]
+moves from -93.39 to -58.21 ps for a rising edge and from -82.64 to -34.97 ps
+for a falling one. That is of the size of the whole +53.5 ps gap. The same
+setting also lengthens the views' combinational arcs, such as rst_n through a
+slice to the top's u_wnet.half_credit registers, which then read 57.6 ps
+pessimistic, and u_seq/rst_n reads 70.7 ps pessimistic. One transition for all
+inputs therefore does not bring the views within 10 ps.
+
+**Hold out of the partitions.** write_timing_model applies no derate. The fast
+views written with the late derate lowered from 1.05 to 0.95 are identical to
+the release views byte for byte. Each output gets one table, taken from the
+late path without derate. For u_seq/pkt_ready at the top's 4.41 fF the table
+gives 224.2 ps from the clock pin. The sequencer timed alone at FF from its
+clock port gives 221.7 ps late and 209.6 ps early without derate, and 232.8 ps
+and 199.1 ps with the SDC's derates. At the top the view's arc takes the top's
+early derate of 0.95 and reads 212.8 ps, where flat timing reads 197.6 ps. The
+view thus carries the spread between the late and the early path into every
+hold check out of a partition.
+
+.. list-table:: make view-probe on the release run
+   :header-rows: 1
+
+   * - views and top settings
+     - slow setup, inputs (ps)
+     - slow setup, top registers (ps)
+     - fast hold, inputs (ps)
+     - fast hold, top registers (ps)
+   * - release views (view-compare)
+     - +53.51 (mean +34.45)
+     - -12.49 (-8.87)
+     - +12.76 (+1.85)
+     - +23.52 (+14.03)
+   * - 320 ps input transition, fast views with late derate 0.95, no derate at
+       the top on the partitions
+     - -70.66 (-12.27)
+     - -57.56 (-2.47)
+     - +12.76 (+1.85)
+     - +36.21 (+24.83)
+   * - release views, early derate 0.90 on the partitions at the top
+     - as released
+     - as released
+     - +12.76 (+1.85)
+     - +10.83 (+3.22)
+
+An early derate of 0.90 on the partitions' cells at the top takes up most of
+the late-to-early spread, and the hold check out of the partitions then comes
+within 0.83 ps of the 10 ps threshold. The design and its final run keep the
+0.95 of the release. A changed derate would change the top's constraints, so it
+belongs to the top's next layout, with its sign-off and flat runs. The input
+side needs a transition value per port group, such as the write network's
+inputs alone, which have no combinational arc through the slice.
+
 Self-test
 ---------
 

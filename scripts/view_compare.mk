@@ -69,3 +69,44 @@ view-compare-selftest:
 	@$(call compare_expect,absent,$(compare_selftest)/views-slow/endpoints.tsv $(compare_selftest)/absent.tsv,unreadable input)
 	@$(call compare_expect,not_a_number,$(compare_selftest)/views-slow/endpoints.tsv $(compare_selftest)/not_a_number.tsv,is not a number)
 	@echo "view-compare-selftest: the identical tables passed and every bad input failed for its own reason"
+
+# PROBE
+# Trial views for the cause of the differences: the slow views written with a 320 ps input transition on
+# the data inputs, the fast views with the late derate lowered to the early one, and the top read with
+# no derate of its own on the partitions' cells. A third session reads the views as written, with an
+# early derate of 0.90 on the partitions' cells at the top. Each views session is compared with the flat
+# tables of the last view-compare run, which must exist.
+probe_out = $(WORK)/checks/view_probe
+PROBE_SLEW ?= 320
+PROBE_DERATE ?= 0.95
+
+.PHONY: view-probe
+view-probe:
+	rm -rf $(probe_out)
+	mkdir -p $(probe_out)/views
+	$(foreach level,pds_slice pds_seq,LEVEL=$(level) VIEW=ss WORK=$(WORK) PROBE_OUT=$(probe_out)/views INPUT_SLEW=$(PROBE_SLEW) \
+		openroad -no_init -no_splash -threads 1 -exit scripts/view_probe.tcl > $(probe_out)/$(level)_ss.log 2>&1 &&) true
+	$(foreach level,pds_slice pds_seq,LEVEL=$(level) VIEW=ff WORK=$(WORK) PROBE_OUT=$(probe_out)/views LATE_DERATE=$(PROBE_DERATE) \
+		openroad -no_init -no_splash -threads 1 -exit scripts/view_probe.tcl > $(probe_out)/$(level)_ff.log 2>&1 &&) true
+	awk '/^# PORT GROUPS/ { print "set partition_models [get_lib_cells {*/pds_slice */pds_seq}]"; \
+		print "set_timing_derate -early 1.0 -cell_delay $$partition_models"; \
+		print "set_timing_derate -late 1.0 -cell_delay $$partition_models"; print "" } { print }' \
+		constraints/pds_top_func.sdc > $(probe_out)/pds_top_func.sdc
+	grep -q 'partition_models' $(probe_out)/pds_top_func.sdc
+	@$(call compare_sta,../view_probe/views-slow,views,slow,SDC=$(probe_out)/pds_top_func.sdc \
+		SLICE_VIEW=$(probe_out)/views/pds_slice_ss.lib SEQ_VIEW=$(probe_out)/views/pds_seq_ss.lib)
+	@$(call compare_sta,../view_probe/views-fast,views,fast,SDC=$(probe_out)/pds_top_func.sdc \
+		SLICE_VIEW=$(probe_out)/views/pds_slice_ff.lib SEQ_VIEW=$(probe_out)/views/pds_seq_ff.lib)
+	awk '/^# PORT GROUPS/ { print "set partition_models [get_lib_cells {*/pds_slice */pds_seq}]"; \
+		print "set_timing_derate -early 0.90 -cell_delay $$partition_models"; print "" } { print }' \
+		constraints/pds_top_func.sdc > $(probe_out)/pds_top_func_early.sdc
+	grep -q 'partition_models' $(probe_out)/pds_top_func_early.sdc
+	@$(call compare_sta,../view_probe/views-fast-early,views,fast,SDC=$(probe_out)/pds_top_func_early.sdc)
+	failed=0; \
+	python3 scripts/view_compare.py --threshold $(COMPARE_THRESHOLD) --rows $(COMPARE_ROWS) \
+		--table $(probe_out)/differences.txt $(probe_out)/views-slow/endpoints.tsv $(compare_out)/flat-slow/endpoints.tsv \
+		$(probe_out)/views-fast/endpoints.tsv $(compare_out)/flat-fast/endpoints.tsv || failed=1; \
+	python3 scripts/view_compare.py --threshold $(COMPARE_THRESHOLD) --rows $(COMPARE_ROWS) \
+		--table $(probe_out)/differences_early.txt $(compare_out)/views-slow/endpoints.tsv $(compare_out)/flat-slow/endpoints.tsv \
+		$(probe_out)/views-fast-early/endpoints.tsv $(compare_out)/flat-fast/endpoints.tsv || failed=1; \
+	exit $$failed

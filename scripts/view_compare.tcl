@@ -84,7 +84,7 @@ if {$session eq "flat"} {
 
     # CONSTRAINTS
     set ::clock_tree_built 1
-    read_sdc constraints/pds_top_func.sdc
+    read_sdc [setting SDC constraints/pds_top_func.sdc]
     set_propagated_clock [all_clocks]
     foreach key [lsort [array names ::clock_arrival::chosen]] {
       lassign [split $key ,] clock pin
