@@ -284,7 +284,8 @@ alone. The self-test took 3 min 7 s.
 Not checked
 -----------
 
-- The typical corner, and slew, capacitance, fanout and pulse-width limits.
+- Slew, capacitance, fanout and pulse-width limits (the typical corner has its
+  own runs, below).
 - The new top layout, and the partitions after their post-route repair: both
   rewrite these inputs, so the figures above must be run again.
 - Whether the flat port budgets should count from the top's registers only.
@@ -340,3 +341,15 @@ is a port path, ``scan_in[15]`` to ``u_slice3/u_wq.in_data[2]`` SI: its 500 ps
 input budget counts from the mean clock arrival of the whole hierarchy when it
 is read flat, not from the top's own registers, and the top's own
 sign-off run passes it. It stays in signoff/pending under flat_timing.
+
+The typical corner
+------------------
+
+``make flat-timing-typical`` runs the functional and the shift mode at TT with
+the TT standard cells, the sensor's TT view and the partitions' TT SPEFs. It is
+not part of ``make flat-timing``, whose slow and fast runs bound the typical
+corner for setup and for hold. On the release run (route-11, route-12,
+route-14) the two runs took 1 min 58 s together at two threads::
+
+    FLAT func typical: setup 201.1 ps TNS 0.0 ps 0 failing, hold 10.6 ps TNS 0.0 ps 0 failing, 0 unannotated: PASS
+    FLAT shift typical: setup 4448.8 ps TNS 0.0 ps 0 failing, hold 10.6 ps TNS 0.0 ps 0 failing, 0 unannotated: PASS

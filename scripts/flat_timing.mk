@@ -3,6 +3,7 @@ FLAT_TOP ?= $(WORK)/pds_top/results/asap7/pds_top/base
 FLAT_THREADS ?= 2
 flat_out = $(WORK)/checks/flat
 flat_runs = func-slow func-fast shift-slow shift-fast
+flat_typical_runs = func-typical shift-typical
 
 # RUN
 # One sta session in $(flat_out)/$(1) for mode $(2) and corner $(3), with extra settings $(4). The
@@ -15,7 +16,7 @@ flat_sta = mkdir -p $(flat_out)/$(1) && \
 	grep -h '^FLAT ' $(flat_out)/$(1)/flat.log || echo "FLAT $(2) $(3): FAIL (no summary in $(flat_out)/$(1)/flat.log)"; \
 	grep -q '^FLAT .*: PASS$$' $(flat_out)/$(1)/flat.log && test $$status -eq 0
 
-.PHONY: flat-timing flat-timing-selftest $(addprefix flat-timing-,$(flat_runs))
+.PHONY: flat-timing flat-timing-typical flat-timing-selftest $(addprefix flat-timing-,$(flat_runs) $(flat_typical_runs))
 
 # Every run goes ahead when one fails, so that all four lines are printed.
 flat-timing:
@@ -23,8 +24,15 @@ flat-timing:
 	$(foreach r,$(flat_runs),( $(call flat_sta,$(r),$(word 1,$(subst -, ,$(r))),$(word 2,$(subst -, ,$(r)))) ) || failed=1;) \
 	exit $$failed
 
-$(addprefix flat-timing-,$(flat_runs)): flat-timing-%:
+$(addprefix flat-timing-,$(flat_runs) $(flat_typical_runs)): flat-timing-%:
 	@$(call flat_sta,$*,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+# TYPICAL CORNER
+# Not part of flat-timing, whose two corners bound the typical one for setup and for hold.
+flat-timing-typical:
+	@failed=0; \
+	$(foreach r,$(flat_typical_runs),( $(call flat_sta,$(r),$(word 1,$(subst -, ,$(r))),$(word 2,$(subst -, ,$(r)))) ) || failed=1;) \
+	exit $$failed
 
 # SELF-TEST
 # Each bad input must fail, and for its own reason: a SPEF path that doesn't exist, a top netlist cut

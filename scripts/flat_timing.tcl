@@ -11,8 +11,8 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set work [setting WORK build]
 set out [setting OUT $work/checks/flat/$mode-$corner]
-set tag [dict get {slow SS fast FF} $corner]
-set view [dict get {slow ss fast ff} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
+set view [dict get {slow ss typical tt fast ff} $corner]
 set top_netlist [setting TOP_NETLIST $work/pds_top/results/asap7/pds_top/base/6_final.v]
 set top_spef [setting TOP_SPEF $work/pds_top/results/asap7/pds_top/base/6_final.spef]
 set slice_spef [setting SLICE_SPEF $work/pds_slice/handoff/pds_slice_$view.spef]
@@ -45,7 +45,7 @@ foreach flavor {LVT RVT SLVT} {
   }
   lappend libraries $lib_dir/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
 }
-# The SRAMs have a typical view only, so both corners read it and the SDC derates them by 10%.
+# The SRAMs have a typical view only, so every corner reads it and the SDC derates them by 10%.
 foreach memory {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
   lappend libraries $lib_dir/$memory.lib
 }
