@@ -349,7 +349,8 @@ The typical corner
 the TT standard cells, the sensor's TT view and the partitions' TT SPEFs. It is
 not part of ``make flat-timing``, whose slow and fast runs bound the typical
 corner for setup and for hold. On the release run (route-11, route-12,
-route-14) the two runs took 1 min 58 s together at two threads::
+route-14) the two runs took 1 min 58 s together at two threads, and on the
+final run (route-15, route-16, route-17) they print the same lines::
 
     FLAT func typical: setup 201.1 ps TNS 0.0 ps 0 failing, hold 10.6 ps TNS 0.0 ps 0 failing, 0 unannotated: PASS
     FLAT shift typical: setup 4448.8 ps TNS 0.0 ps 0 failing, hold 10.6 ps TNS 0.0 ps 0 failing, 0 unannotated: PASS

@@ -245,7 +245,10 @@ What was not done
 - No single uninterrupted ``make signoff`` has run on the final commit. The
   release run stopped in its checks, the top's repair after routing was run
   again by hand with its new trigger, and the top's sign-off run and the checks
-  were then made with make in the same build folder.
+  were then made with make in the same build folder. That run came later, on
+  e0b3755 (the run record "The final run").
 - signoff-14 was stopped after four minutes, so drc, lvs, IR and the rest
   were not run on route-13.
-- Flat timing at the typical corner was not run.
+- Flat timing at the typical corner was not run in this run. It passes on
+  these databases (the run record "Flat timing across the hierarchy", section
+  The typical corner).

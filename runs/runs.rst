@@ -570,6 +570,86 @@ The records below the table give the cause and the fix for each step.
      - 331 (M4.W.3, listed)
      - 7,809 cells, 51.0%
      - 3a233d6; SIGNOFF OPEN: 28 passed, drc open on the tool row alone; ir 1.31% and 1.43%, sensor pins 0.62% and 0.45%, partition-pin slew at most 264.8 ps, port skew 46.7 ps; flat timing passes
+   * - route-15
+     - pds_slice
+     - final run, make -j 3 signoff from an empty build folder; detailed route 6 threads, 44.8 min
+     - +17.7 at global route
+     - 0
+     - +10.4 fast at global route
+     - 0
+     - 0 (router)
+     - 18,064 cells at global route
+     - e0b3755
+   * - eco-12
+     - pds_slice
+     - repair after routing: 137 hold buffers, 274 nets routed again
+     - +25.5 extracted
+     - 0
+     - +5.3 fast
+     -
+     - 72 after the first pass, 0 at the end
+     - 18,201 cells
+     - e0b3755
+   * - signoff-16
+     - pds_slice
+     - full sign-off run of route-15 and eco-12
+     - +25.5
+     - 0
+     - +5.3 fast
+     - 0
+     - 0
+     - 18,201 cells, 58.6%
+     - e0b3755; SIGNOFF PASS, figures equal to signoff-12; mutants 93.3%
+   * - route-16
+     - pds_seq
+     - final run; detailed route 6 threads, 59.7 min
+     - +6.9 at global route
+     - 0
+     - +12.0 fast at global route
+     - 0
+     - 0 (router)
+     - 25,882 cells at global route
+     - e0b3755
+   * - eco-13
+     - pds_seq
+     - repair after routing: nothing to repair
+     - +16.9 extracted
+     - 0
+     - +4.5 fast
+     -
+     - 0
+     - 25,897 cells
+     - e0b3755
+   * - signoff-17
+     - pds_seq
+     - full sign-off run of route-16 and eco-13
+     - +16.9
+     - 0
+     - +4.5 fast
+     - 0
+     - 0
+     - 25,897 cells, 56.4%
+     - e0b3755; SIGNOFF PASS, figures equal to signoff-13
+   * - route-17
+     - pds_top
+     - final run; detailed route 12 threads, 14.9 min; repair after routing: 108 hold buffers
+     - +45.96 by the repair's timer
+     - 0
+     - +5.14 fast by the repair's timer
+     - 0
+     - 2,145 first pass, 0 at the end; 0 after the repair
+     - 7,809 cells
+     - e0b3755
+   * - signoff-18
+     - pds_top
+     - full sign-off run of route-17
+     - +44.7
+     - 0
+     - +4.0 fast
+     - 0
+     - 331 (M4.W.3, listed)
+     - 7,809 cells, 51.0%
+     - e0b3755; SIGNOFF OPEN: 28 passed, drc open on the tool row alone; figures equal to signoff-15; make ended with status 0 after 2 h 25 min
 
 Figures from the bench (``signoff run signoff/pds_top.toml --only
 lock,design,bench``, commit 03be699): load_cycles 70, fabric_stall_cycles 0,
@@ -614,4 +694,7 @@ Records
 * Hand-off views rebuilt from the same databases: every view written twice and
   compared.
 * Partition views against the flat run: the top timed on the partitions'
-  views and flat, endpoint by endpoint at the boundary.
+  views and flat, endpoint by endpoint at the boundary, and the cause of the
+  differences.
+* The final run: one make signoff from an empty build folder on a clean
+  checkout, with every level built, signed and checked in 2 h 25 min.

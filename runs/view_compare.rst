@@ -324,7 +324,9 @@ Cause on the release run
 
 ``make view-probe`` writes trial views from the release run's databases and
 times the top on them (scripts/view_probe.tcl, 2 minutes). Its
-sessions are compared with the flat tables of the release run.
+sessions are compared with the flat tables of the release run. On the final
+run (route-15, route-16, route-17) view-compare and view-probe give the same
+tables to the last digit.
 
 **Setup into the slices.** The views are written with no input transition on
 the partitions' ports, so every setup and hold value is that of an ideal edge.

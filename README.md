@@ -14,53 +14,53 @@ top.
 ![pds_top floorplan: the four slices and the sequencer with their 38 SRAMs, the sensor and its halo, and the M7 bands kept for the fabric](runs/floorplan.svg)
 
 **The design as a whole is not signed off.** pds_slice and pds_seq are signed
-off (SIGNOFF PASS, signoff-12 and signoff-13). pds_top ends SIGNOFF OPEN
-(signoff-15): 28 checks pass and one item is open, drc rule M4.W.3, with 331
+off (SIGNOFF PASS, signoff-16 and signoff-17). pds_top ends SIGNOFF OPEN
+(signoff-18): 28 checks pass and one item is open, drc rule M4.W.3, with 331
 markers, all on supply-via enclosures over the SRAMs inside the partitions. The
 sign-off command draws those SRAMs' LEF pins only at the level that places
 them, so at the top each enclosure stands alone. The rule is listed in
 signoff/pending as a 'tool:' row, and our own check (`make drc-nested-pins`)
-finds every marker on such a pin. Two more items are listed misses: the
+finds every marker on such a pin. One `make -j 3 signoff` from an empty build
+folder on a clean checkout built and checked every level in 2 h 25 min (the
+run record "The final run"). One listed miss remains among our own checks: the
 partition views read up to 53.5 ps more setup slack than flat timing at the
-slices' write-network inputs (`make view-compare`), and no single `make
-signoff` has yet run clean from a clean checkout on the final commit (the run
-record "The release run"). The RTL is frozen.
+slices' write-network inputs, and up to 23.5 ps more hold slack out of the
+partitions (`make view-compare`). The RTL is frozen.
 
 ## Targets and results
 
-Every figure comes from the release run (the run record "The release run"):
-one `make -j 3 signoff` from an empty build folder built route-11 (pds_slice),
-route-12 (pds_seq) and route-13 (pds_top), and the top's repair after routing
-was then run again with a hold trigger as route-14. The sign-off runs are
-signoff-12, signoff-13 and signoff-15 (runs/signoff.csv), unless the row names
-another run. Slack is from the sign-off command on extracted parasitics. The
-layouts were built by the flow as it stands at 3a233d6, and the tag v1.0 marks the
-commit of this table.
+Every figure comes from the final run (the run record "The final run"): one
+`make -j 3 signoff SIGNOFF_FLAGS=--record` from an empty build folder on a
+clean checkout of e0b3755, which built route-15 (pds_slice), route-16
+(pds_seq) and route-17 (pds_top) and ran the sign-off runs signoff-16,
+signoff-17 and signoff-18 (runs/signoff.csv) and our own checks. Slack is from
+the sign-off command on extracted parasitics. Every figure equals that of the
+release run of v1.0 but the slice's mutant score.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1111 ps at SS, setup | met at every level | pds_slice +25.5 ps, pds_seq +16.9 ps, pds_top +44.7 ps | signoff-12, -13, -15 |
-| hold, every corner and mode | met | pds_slice +5.3 ps, pds_seq +4.5 ps, pds_top +4.0 ps (FF) | signoff-12, -13, -15 |
-| flat timing across the levels, extracted | clean | func: setup +23.8 ps at SS and +262.8 ps at FF, hold +15.1 ps and +3.4 ps; shift: hold +15.1 ps and +2.5 ps; the partitions' views read up to 53.5 ps more setup slack than flat timing into the slices' write-network inputs (a listed miss of the view comparison) | make flat-timing and make view-compare on route-11, -12, -14 |
+| core clock 1111 ps at SS, setup | met at every level | pds_slice +25.5 ps, pds_seq +16.9 ps, pds_top +44.7 ps | signoff-16, -17, -18 |
+| hold, every corner and mode | met | pds_slice +5.3 ps, pds_seq +4.5 ps, pds_top +4.0 ps (FF) | signoff-16, -17, -18 |
+| flat timing across the levels, extracted | clean | func: setup +23.8 ps at SS, +201.1 ps at TT and +262.8 ps at FF, hold +15.1 ps, +10.6 ps and +3.4 ps; shift: hold +15.1 ps, +10.6 ps and +2.5 ps; the partitions' views read up to 53.5 ps more setup slack than flat timing into the slices' write-network inputs (a listed miss of the view comparison) | make flat-timing, make flat-timing-typical and make view-compare on route-15, -16, -17 |
 | 16-lane task, 16 registers a lane, first beat to last row | at most 80 cycles | 70 | bench workload, every sign-off run |
 | fabric stall, execution writing back every other cycle | 0 cycles | 0 in every run | bench, every sign-off run |
 | operand latency, uncontended | at most 5 cycles | 3 | bench |
 | fabric beat to farthest bank, uncontended | at most 9 cycles | 7 aligned, 8 misaligned | bench workload, misaligned |
-| cells | about 112,000 placed | 106,510 routed: slice 18,201 a copy, sequencer 25,897, top 7,809 | layout checks, route-11, -12, -14 |
+| cells | about 112,000 placed | 106,510 routed: slice 18,201 a copy, sequencer 25,897, top 7,809 | layout checks, route-15, -16, -17 |
 | outline, fixed at RTL freeze | about 2.5:1, 52% in each partition | 499.662 x 199.800 um (2.50:1); slice 52.3%, sequencer 52.1% at sizing | layout checks; manawatu-pds plan, RTL freeze and outline |
-| channels between partitions | at most 12 um | 10.10 um between slices, 9.45 um sequencer to slice 2 | layout checks, route-14 |
-| sensor centre from outline centre | at most 15 um | 11.8 um | layout checks, route-14 |
-| M7 tracks reserved | one third | 31.9% of tracks, 31.8% of the outline, no M7 wire in the bands, and the top's abstract leaves them open | layout checks, route-14; the top's abstract check |
-| SLVT share | at most 28% of cells | slice 3.6%, sequencer 6.3%, top 5.4%, whole design 4.4% | layout checks, route-11, -12, -14 |
-| static IR drop, per rail | at most 3% (0.5% a partition, 2.5% the top) | slice 0.258%, sequencer 0.237%, top 1.31% VDD (9.16 mV), 1.43% VSS (9.98 mV) | signoff-12, -13, -15 |
-| IR drop at the sensor's supply pins | at most 1% | 0.62% VDD (4.31 mV), 0.45% VSS (3.16 mV) | signoff-15 |
-| port-register skew | 5% of the period (55.5 ps) | slice 39.0 ps, sequencer 22.9 ps, top 46.7 ps (SS) and 30.6 ps (FF) | signoff-12, -13, -15; layout checks, route-14 |
-| clock-pin slew at TT | at most 60 ps | slice 28.7 ps, sequencer 34.5 ps, top 34.6 ps | signoff-12, -13, -15 |
-| signal slew, every pin and the partitions' pins at the top | at most 320 ps | met at every level; at most 264.8 ps at the slices' write-network pins (SS) | signoff-12, -13, -15 |
-| scan chains | at most 1,500 flops, each flushed | 5 x 1,100 a slice, 4 x 1,113 sequencer, 27 chains in all; every chain flushes (27,453 flops) | scan flush, route-11, -12, -14 |
-| no control output unknown after reset | four-state simulation | passes at every level, RTL and netlist | reset simulation, route-11, -12, -14 |
-| mutants caught, per level | 85% all, 70% control | seq 100% and 80%, top 93.3% and 100%, slice 90% and 95% | signoff-12, -13, -15 |
-| line and branch coverage | 90% | 100% at every level | signoff-12, -13, -15 |
+| channels between partitions | at most 12 um | 10.10 um between slices, 9.45 um sequencer to slice 2 | layout checks, route-17 |
+| sensor centre from outline centre | at most 15 um | 11.8 um | layout checks, route-17 |
+| M7 tracks reserved | one third | 31.9% of tracks, 31.8% of the outline, no M7 wire in the bands, and the top's abstract leaves them open | layout checks, route-17; the top's abstract check |
+| SLVT share | at most 28% of cells | slice 3.6%, sequencer 6.3%, top 5.4%, whole design 4.4% | layout checks, route-15, -16, -17 |
+| static IR drop, per rail | at most 3% (0.5% a partition, 2.5% the top) | slice 0.258%, sequencer 0.237%, top 1.31% VDD (9.16 mV), 1.43% VSS (9.98 mV) | signoff-16, -17, -18 |
+| IR drop at the sensor's supply pins | at most 1% | 0.62% VDD (4.31 mV), 0.45% VSS (3.16 mV) | signoff-18 |
+| port-register skew | 5% of the period (55.5 ps) | slice 39.0 ps, sequencer 22.9 ps, top 46.7 ps (SS) and 30.6 ps (FF) | signoff-16, -17, -18; layout checks, route-17 |
+| clock-pin slew at TT | at most 60 ps | slice 28.7 ps, sequencer 34.5 ps, top 34.6 ps | signoff-16, -17, -18 |
+| signal slew, every pin and the partitions' pins at the top | at most 320 ps | met at every level; at most 264.8 ps at the slices' write-network pins (SS) | signoff-16, -17, -18 |
+| scan chains | at most 1,500 flops, each flushed | 5 x 1,100 a slice, 4 x 1,113 sequencer, 27 chains in all; every chain flushes (27,453 flops) | scan flush, route-15, -16, -17 |
+| no control output unknown after reset | four-state simulation | passes at every level, RTL and netlist | reset simulation, route-15, -16, -17 |
+| mutants caught, per level | 85% all, 70% control | seq 100% and 80%, top 93.3% and 100%, slice 93.3% and 95% | signoff-16, -17, -18 |
+| line and branch coverage | 90% | 100% at every level | signoff-16, -17, -18 |
 
 ## Status
 
@@ -70,24 +70,28 @@ Closed, each with its run:
   the protocol model, the RTL (frozen; manawatu-pds plan, RTL freeze and
   outline) and the testbench (every run passes at every level).
 - Hold repair volume (the run record "Hold repair at the clock tree"),
-  detailed routing in 1 h 06 min and 1 h 24 min at six threads for the
-  partitions and 13 min at twelve for the top, and the repair after routing
-  (the run record "The release run").
+  detailed routing in 44.8 min and 59.7 min at six threads for the
+  partitions and 14.9 min at twelve for the top, and the repair after routing
+  (the run records "The release run" and "The final run").
+- The full rebuild: one `make -j 3 signoff` from an empty build folder on a
+  clean checkout of e0b3755 ended with status 0 in 2 h 25 min, with both
+  partitions signed off, the top open on the tool row alone and every check
+  of `make checks` passing (the run record "The final run").
 - Electrical and port buffers at every level. The top's SDC now sets a
   transition limit of 320 ps on the design, so that the top's repair and its
   sign-off run apply it at the partitions' pins, which their views leave
   without one. The write network reached u_slice0 with a 568.5 ps edge in flat
-  timing on route-10; on the release run the slowest edge at a partition pin
+  timing on route-10; on the final run the slowest edge at a partition pin
   is 264.8 ps.
 - Hold at the top after routing: the top's repair after routing now repairs
   hold under 5 ps as well, since sign-off read the top's hold 1.1 ps lower
   than the repair's own timer (signoff-14, -0.97 ps at FF).
 - Partition IR, top IR and the sensor's pins; clock-pin slew and port-register
-  skew at every level; flat timing across the hierarchy at SS and FF, func and
-  shift.
+  skew at every level; flat timing across the hierarchy at SS, TT and FF, func
+  and shift.
 - The known risks of the specification, answered from the layout (the plan,
   section Known risks in the layout; `make risk-figures`).
-- The hand-off views: `make handoff` builds them from the release run, the
+- The hand-off views: `make handoff` builds them from the built layouts, the
   top's abstract leaves the M7 bands open (checked when it is written), and
   every view written a second time from the same databases is identical to
   the first (`make views-rebuilt`, 39 files).
@@ -95,26 +99,23 @@ Closed, each with its run:
 Open:
 
 - pds_top drc rule M4.W.3, a 'tool:' row in signoff/pending, as above. It was
-  tried again on signoff-15 with the same command (1.6d) and gave the same 331
+  tried again on signoff-18 with the same command (1.6d) and gave the same 331
   markers.
 - The partitions' Liberty views against flat timing (`make view-compare`
   fails): up to +53.5 ps of setup at the slices' write-network inputs, mean
   +34.5 ps, and hold out of the partitions up to 23.5 ps better in the views.
-  On route-10 the difference was traced to the form of the views, which carry
-  one setup value a pin with no index of input transition, and one
-  clock-to-output table for setup and hold. What is left on the release run
-  was not traced. Flat timing passes, and the boundary is signed from it.
-- `make signoff` from a clean checkout: the release run built every level and
-  signed off both partitions in 2 h 01 min, but its checks' make stopped on
-  drc-nested-pins, which read the top's drc markers before the top's sign-off
-  run had written them, and the top's sign-off run then found hold 0.97 ps
-  short. Both are fixed in the final commit, and the top's repair was run
-  again (route-14), but no single uninterrupted `make signoff` has run on it.
-- `signoff run --release` on the release run's databases: SIGNOFF PASS at
+  The cause is the form of the views that write_timing_model writes. Their
+  setup and hold values are those of an ideal input edge, and each output has
+  one table, the late path's without derate, for setup and hold alike (the
+  run record "Partition views against the flat run", `make view-probe`). An
+  early derate of 0.90 on the partitions at the top would bring the hold
+  difference to +10.8 ps; it belongs to the top's next layout. Flat timing
+  passes, and the boundary is signed from it.
+- `signoff run --release` on the final run's databases: SIGNOFF PASS at
   pds_slice and pds_seq (29 passed, the record check included), SIGNOFF FAIL at
   pds_top, whose release bars allow no open item: 29 passed, drc failed on the
-  M4.W.3 tool row alone. Release 1.0 therefore goes out from these databases
-  with the top not signed off.
+  M4.W.3 tool row alone. The release run of v1.0 gave the same verdicts, and
+  release 1.0 goes out with the top not signed off.
 - The sensor's power is counted twice in the top's IR and power figures (its
   Liberty's 1.4 mW and the 1.4 mW of the specification's macro figure), so
   they are on the safe side by 1.4 mW.
