@@ -197,8 +197,12 @@ In the top's final timing on route-14 the partitions' registers arrive -19.5
 to +5.4 ps from the top's own mean at SS, -0.4 to +8.1 ps at TT and +1.1 to
 +18.0 ps at FF. These rest on the partitions' timing views and are estimates.
 The views read up to 53.5 ps more setup slack than flat timing into the slices'
-write-network inputs (the run record "Partition views against the flat run"),
-so a boundary path should be judged flat.
+write-network inputs and up to 23.5 ps more hold slack out of the partitions
+(the run record "Partition views against the flat run"). Their setup and hold
+values assume an ideal input edge, and each output has one table, the late
+path's, for setup and hold alike. A boundary path should therefore be judged
+flat. A hold check out of a partition read from these views needs 23.5 ps of
+margin, or 10.8 ps with an early derate of 0.90 on the partitions' cells.
 
 ``clk`` and ``sensor_clk`` are asynchronous. Only the sensor interface crosses
 between them, by request and acknowledge handshakes through two-stage
