@@ -19,7 +19,7 @@ off (SIGNOFF PASS, signoff-16 and signoff-17). pds_top ends SIGNOFF OPEN
 markers, all on supply-via enclosures over the SRAMs inside the partitions. The
 sign-off command draws those SRAMs' LEF pins only at the level that places
 them, so at the top each enclosure stands alone. The rule is listed in
-signoff/pending as a 'tool:' row, and our own check (`make drc-nested-pins`)
+tb/pending as a 'tool:' row, and our own check (`make drc-nested-pins`)
 finds every marker on such a pin. One `make -j 3 signoff` from an empty build
 folder on a clean checkout built and checked every level in 2 h 25 min (the
 run record "The final run"). One listed miss remains among our own checks: the
@@ -98,7 +98,7 @@ Closed, each with its run:
 
 Open:
 
-- pds_top drc rule M4.W.3, a 'tool:' row in signoff/pending, as above. It was
+- pds_top drc rule M4.W.3, a 'tool:' row in tb/pending, as above. It was
   tried again on signoff-18 with the same command (1.6d) and gave the same 331
   markers.
 - The partitions' Liberty views against flat timing (`make view-compare`
@@ -142,7 +142,7 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with
 OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, OpenSTA, KLayout,
 Python 3 and, outside CI, `rumur` for `make model`. Only SIGNOFF PASS from
 `signoff` counts as signed off. Where the command cannot judge the design, the
-item stands in signoff/pending as a 'tool:' row with our own check beside it:
+item stands in tb/pending as a 'tool:' row with our own check beside it:
 the top's drc rule M4.W.3, for which `make drc-nested-pins` stands in.
 
 ## Use
