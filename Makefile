@@ -20,6 +20,7 @@ include scripts/views_rebuilt.mk
 include scripts/layout_checks.mk
 include scripts/top_grid_ir.mk
 include scripts/risk_figures.mk
+include scripts/memory_duty/memory_duty.mk
 
 .PHONY: help test ci ci-model cases model-check model signoff handoff checks $(foreach l,$(LEVELS),signoff-$(l))
 

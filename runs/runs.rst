@@ -698,3 +698,6 @@ Records
   differences.
 * The final run: one make signoff from an empty build folder on a clean
   checkout, with every level built, signed and checked in 2 h 25 min.
+* Memory clock gating: the baseline: each memory's 1.0 power on the sign-off
+  workload against its port and gate duty, and the power bound of each memory
+  for release 1.1 (make memory-duty).

@@ -64,6 +64,12 @@ release run of v1.0 but the slice's mutant score.
 
 ## Status
 
+Release 1.1 (every memory clock gated, for power) is under way. Its baseline stands
+in the run record "Memory clock gating: the baseline" (make memory-duty): the
+memories' power bounds add up to 10.0 mW a slice (44.76 mW in 1.0) and 2.3 mW in
+the sequencer (5.10 mW). No RTL, flow or layout of release 1.1 is committed yet;
+every figure below is release 1.0's.
+
 Closed, each with its run:
 
 - The specification, the design review, the reference model and its cases,
