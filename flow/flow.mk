@@ -41,7 +41,7 @@ $(WORK)/stamps/%.sha1: % FORCE
 verilog_files = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/print.mk CONFIG=flow/$(1)/config.mk VAR=VERILOG_FILES)
 synth_inputs = $(call verilog_files,$(1)) $(wildcard flow/$(1)/config.mk flow/$(1)/size.mk constraints/$(1)_*.sdc)
 place_inputs = $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl) \
-	$(addprefix flow/common/,scan_swap.tcl pins.tcl macros.tcl check_supply.tcl scan_stitch.tcl repair_setup.tcl) \
+	$(addprefix flow/common/,scan_swap.tcl macro_gates.tcl pins.tcl macros.tcl check_supply.tcl scan_stitch.tcl repair_setup.tcl) \
 	$(if $(filter $(1),$(PARTITIONS)),flow/common/pdn_partition.tcl)
 
 .PHONY: $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) report-$(l) check-$(l) \

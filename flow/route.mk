@@ -6,7 +6,7 @@
 PYTHON_EXE ?= python3
 route_scripts = flow/common/route_summary.tcl flow/common/route_global.tcl
 tree_scripts = flow/common/cts_detach.tcl flow/common/cts_attach.tcl flow/common/scan_reorder.tcl \
-	flow/common/cts_hold.tcl flow/common/route_summary.tcl
+	flow/common/cts_hold.tcl flow/common/route_summary.tcl flow/common/macro_gates.tcl flow/common/clock_orphans.tcl
 tree_scripts_pds_slice = flow/pds_slice/post_cts.tcl flow/common/clock_leaves.tcl
 orfs_logs = $(WORK)/$(1)/logs/asap7/$(1)/base
 orfs_reports = $(WORK)/$(1)/reports/asap7/$(1)/base

@@ -235,15 +235,43 @@ module pds_slice #(
         .shared_write_mask   (shared_write_mask)
     );
 
-    // BANK MACROS
-    // Each bank is two macros side by side: lanes 0 and 1, then lanes 2 and 3.
+    // MEMORY CLOCK GATES
+    // A macro's clock runs only at edges where one of its ports may be enabled. The condition is decided
+    // from registers early in the cycle and is wider than the port enables, which stay exact on the
+    // macro's ports: either operand port's oldest request names the bank (or the shared copy), writeback
+    // slot 0 names the bank with lanes in this half, or the bank's queue head has lanes in this half.
+    // One gate clocks both pins of a macro, so a read at a write's edge still sees the old row.
+    wire [3:0] read_gate;
+    wire [7:0] bank_clock_enable;
+    wire       shared_clock_enable;
+
     genvar b;
     genvar h;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_gate
+            assign read_gate[b] = (port_a_head_valid & ~port_a_head_addr[8] & (port_a_head_addr[1:0] == b))
+                                | (port_b_head_valid & ~port_b_head_addr[8] & (port_b_head_addr[1:0] == b));
+            for (h = 0; h < 2; h = h + 1) begin : g_half
+                assign bank_clock_enable[2*b+h] = read_gate[b]
+                    | (wb_slot_valid[0] & (wb_head_addr[1:0] == b) & |wb_head_mask[2*h +: 2])
+                    | (queue_valid[b] & |queue_mask[4*b+2*h +: 2]);
+            end
+        end
+    endgenerate
+
+    assign shared_clock_enable = (port_a_head_valid & port_a_head_addr[8])
+                               | (port_b_head_valid & port_b_head_addr[8])
+                               | (queue_valid[4] & |shared_queue_mask);
+
+    // BANK MACROS
+    // Each bank is two macros side by side: lanes 0 and 1, then lanes 2 and 3.
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             for (h = 0; h < 2; h = h + 1) begin : g_half
                 pds_ram_64x64_1r1w u_ram (
                     .clk           (clk),
+                    .clock_enable  (bank_clock_enable[2*b+h]),
+                    .test_enable   (scan_en),
                     .read_enable   (bank_read_enable[b]),
                     .read_row      (bank_read_row[6*b +: 6]),
                     .read_data     (bank_read_data[128*b+64*h +: 64]),
@@ -259,6 +287,8 @@ module pds_slice #(
     // SHARED MACRO
     pds_ram_128x64_1r1w u_shared_ram (
         .clk           (clk),
+        .clock_enable  (shared_clock_enable),
+        .test_enable   (scan_en),
         .read_enable   (shared_read_enable),
         .read_row      (shared_read_row),
         .read_data     (shared_read_data),

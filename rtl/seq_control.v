@@ -64,6 +64,8 @@ module seq_control (
     wire [7:0]  intake_descriptor_address;
     wire [31:0] intake_descriptor_write_data;
 
+    wire        intake_busy;
+
     wire [63:0] program_read_data;
     wire [31:0] descriptor_read_data;
 
@@ -123,6 +125,7 @@ module seq_control (
         .task_entry            (task_entry),
         .task_argument         (task_argument),
         .core_running          (core_running),
+        .intake_busy           (intake_busy),
         .register_write        (register_write),
         .register_index        (register_index),
         .register_write_data   (register_write_data),
@@ -142,9 +145,14 @@ module seq_control (
 
     // STORES
     // The core owns both stores while a program runs, and the intake only touches them
-    // when none does, so the select is the core's running flag.
+    // when none does, so the select is the core's running flag. Their clocks run only while the
+    // core runs or a packet waits at the head of the intake, both registers; ce_in stays exact.
+    wire store_clock_enable = core_running | intake_busy;
+
     pds_ram_256x64_1rw u_program_store (
-        .clk     (clk),
+        .clk          (clk),
+        .clock_enable (store_clock_enable),
+        .test_enable  (scan_en),
         .ce_in   (core_running ? fetch_enable : intake_program_enable),
         .we_in   (~core_running & intake_program_write),
         .addr_in (core_running ? fetch_address : intake_program_address),
@@ -153,7 +161,9 @@ module seq_control (
     );
 
     pds_ram_256x32_1rw u_descriptor_store (
-        .clk     (clk),
+        .clk          (clk),
+        .clock_enable (store_clock_enable),
+        .test_enable  (scan_en),
         .ce_in   (core_running ? core_data_enable : intake_descriptor_enable),
         .we_in   (core_running ? core_data_write : intake_descriptor_write),
         .addr_in (core_running ? core_data_address : intake_descriptor_address),

@@ -41,6 +41,7 @@ module seq_mmio (
     output wire [11:0] task_entry,
     output wire [31:0] task_argument,
     input  wire        core_running,
+    output wire        intake_busy,           // a packet waits at the head: the stores' clock gate
     input  wire        register_write,
     input  wire [5:0]  register_index,
     input  wire [31:0] register_write_data,
@@ -158,6 +159,8 @@ module seq_mmio (
 
     assign pop = take_task | take_program | take_descriptor | take_base | take_readback | take_other;
     assign pkt_idle = ~head_valid & ~core_running & ~readback_busy;
+    // Every intake access to the stores is taken from the head, so none comes while this is low.
+    assign intake_busy = head_valid;
 
     // TASK START AND SLOTS
     reg [1:0] running_slot;

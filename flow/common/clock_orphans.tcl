@@ -34,8 +34,15 @@ proc ::orphan_free_running {net} {
 proc ::reconnect_clock_orphans {} {
   set block [ord::get_db_block]
   set orphans {}
+  # The memories' clock gates are off the clock net on purpose until cts_attach.tcl taps them.
+  set tapped_later {}
+  if {[info exists ::macro_gates]} {
+    foreach entry $::macro_gates {
+      lappend tapped_later [[lindex $entry 0] getName]
+    }
+  }
   foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]] || [$inst getName] in $tapped_later} {
       continue
     }
     set clock [$inst findITerm CLK]

@@ -63,11 +63,13 @@ proc ::open_clock_pins {} {
   return $open
 }
 
-# MACRO CLOCK PINS ON THE REGISTER TREE
-# The free-running part of the tree is what the clock port reaches through buffers alone. Each SRAM gets
-# a buffer of the tree's own kind beside its clock pins, first fed from the net that feeds the nearest
-# leaf buffer of that part that clocks registers, so that no clock gate lies in its path. Its two clock
-# pins load that buffer like a hundred flops, which costs it about two tree levels of delay.
+# MEMORY CLOCK GATES ON THE REGISTER TREE
+# The free-running part of the tree is what the clock port reaches through buffers alone. Each memory's
+# clock gate (taken off the clock net by cts_detach.tcl) moves beside its macro's clock pins and is first
+# fed from the net that feeds the nearest leaf buffer of that part that clocks registers, so that no other
+# clock gate lies in its path. The gate drives a buffer of the tree's own kind beside the pins, and the
+# buffer drives the macro's clock pins: the gate alone would drive them with an edge past the clock-pin
+# slew limit. The two pins load that buffer like a hundred flops, which costs about two tree levels.
 set dbu [$block getDbUnitsPerMicron]
 set leaves {}
 foreach root_name $root_names {
@@ -96,17 +98,14 @@ foreach root_name $root_names {
   }
 }
 if {[llength $leaves] == 0} {
-  utl::error FLW 951 "no leaf buffer of the clock tree to hang the macro clock pins on"
+  utl::error FLW 951 "no leaf buffer of the clock tree to tap the memory clock gates on"
 }
 
-set by_macro {}
-foreach entry $::macro_clock_pins {
-  dict lappend by_macro [[lindex $entry 0] getInst] $entry
-}
 set macro_buffers {}
 set count 0
-dict for {macro entries} $by_macro {
-  set box [[lindex $entries 0 0] getBBox]
+foreach entry $::macro_gates {
+  lassign $entry gate clock_net pins
+  set box [[lindex $pins 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest NULL
@@ -121,18 +120,33 @@ dict for {macro entries} $by_macro {
   }
   set chain [::feed_chain $nearest]
 
+  # the gate's clock pin on the tap, the gate beside the pins
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  [$gate findITerm CLK] connect [lindex $chain 1 0]
+  set gate_master [$gate getMaster]
+  $gate setLocation [expr {$pin_x - [$gate_master getWidth] - [[$nearest getMaster] getWidth]}] $pin_y
+  $gate setPlacementStatus PLACED
+
+  # the buffer after the gate drives the macro's clock pins
   set master [$nearest getMaster]
+  set gated_net [[$gate findITerm GCLK] getNet]
   set buffer [odb::dbInst_create $block $master "clkbuf_macro_$count"]
   set net [odb::dbNet_create $block "clknet_macro_$count"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $chain 1 0]
-  [$buffer findITerm Y] connect $net
-  foreach entry $entries {
-    [lindex $entry 0] connect $net
+  $gated_net setSigType CLOCK
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
   }
-  $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $pin_y
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$pin_x - [$master getWidth]}] $pin_y
   $buffer setPlacementStatus PLACED
-  lappend macro_buffers [list $macro $buffer $chain [lindex $entries 0 2]]
+  $gate setDoNotTouch $kept
+  set macro [[lindex $pins 0] getInst]
+  set pin [::sta_pin_of [lindex $pins 0]]
+  lappend macro_buffers [list $macro $gate $chain $pin $buffer]
   incr count
 }
 global_connect
@@ -140,15 +154,16 @@ detailed_placement
 estimate_parasitics -placement
 
 # MACRO CLOCK ARRIVAL
-# Each SRAM buffer moves along its chain to the net whose arrival, plus the buffer's own delay, comes
-# nearest to the registers' mean arrival at the slow corner less MACRO_CLOCK_ADVANCE. The wire to the
-# new tap changes that delay, so the choice is made again from the new arrival, three times at most.
+# Each memory's gate moves along its chain to the net whose arrival, plus the gate's and the buffer's
+# delay, comes nearest to the registers' mean arrival at the slow corner less MACRO_CLOCK_ADVANCE. The
+# wire to the new tap changes that delay, so the choice is made again from the new arrival, three times
+# at most.
 set target [expr {[mean_clock_arrival clk slow] - $::env(MACRO_CLOCK_ADVANCE)}]
 for {set round 0} {$round < 3} {incr round} {
   set moved 0
   foreach entry $macro_buffers {
-    lassign $entry macro buffer chain pin
-    set feed [[$buffer findITerm A] getNet]
+    lassign $entry macro gate chain pin buffer
+    set feed [[$gate findITerm CLK] getNet]
     set current [lsearch -index 0 $chain $feed]
     set offset [expr {[::rise_arrival $pin slow] - [::tap_arrival [lindex $chain $current] slow]}]
     set best $current
@@ -161,9 +176,12 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     if {$best != $current} {
-      set input [$buffer findITerm A]
+      set kept [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
+      set input [$gate findITerm CLK]
       $input disconnect
       $input connect [lindex $chain $best 0]
+      $gate setDoNotTouch $kept
       incr moved
     }
   }
@@ -174,10 +192,12 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 foreach entry $macro_buffers {
-  lassign $entry macro buffer chain pin
-  set line "[$macro getName] clocked by [$buffer getName] from [[[$buffer findITerm A] getNet] getName]:"
+  lassign $entry macro gate chain pin buffer
+  set line "[$macro getName] clocked by [$gate getName] ([[$gate getMaster] getName]) and [$buffer getName] from [[[$gate findITerm CLK] getNet] getName]:"
   foreach corner {slow fast} {
-    append line [format " %s %.1f ps (registers %.1f)" $corner [::rise_arrival $pin $corner] [mean_clock_arrival clk $corner]]
+    set gate_clock [::sta_pin_of [$gate findITerm CLK]]
+    append line [format " %s %.1f ps (gate %.1f, registers %.1f)" $corner [::rise_arrival $pin $corner] \
+      [::rise_arrival $gate_clock $corner] [mean_clock_arrival clk $corner]]
   }
   utl::info FLW 952 $line
 }

@@ -3,27 +3,27 @@
 # estimated on M5 (19 ohm/um), which keeps the tree builder from adding buffers against wire it won't see.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, which arrives well before the
-# registers. Their clock pins leave the clock net here, and cts_attach.tcl hangs them on the register
-# tree once it is built.
-set ::macro_clock_pins {}
-set macro_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ni $macro_masters} {
-    lappend macro_masters [$master getName]
+# MEMORY CLOCK GATES
+# Each memory is clocked through its own clock gate (flow/common/macro_gates.tcl). The tree builder would
+# put the gates' macro pins on a macro tree of their own, which arrives well before the registers, so each
+# gate's clock pin leaves the clock net here, and cts_attach.tcl taps it onto the register tree once that
+# is built. The net from the gate to its macro stays as it is.
+source flow/common/macro_gates.tcl
+set ::macro_gates {}
+set block [ord::get_db_block]
+dict for {name pins} [::macro_clock_gates] {
+  set gate [$block findInst $name]
+  set clock [$gate findITerm CLK]
+  set net [$clock getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 949 "memory clock gate $name has no clock net before the tree"
   }
+  set kept [list [$gate isDoNotTouch] [$net isDoNotTouch]]
+  $gate setDoNotTouch 0
+  $net setDoNotTouch 0
+  $clock disconnect
+  $gate setDoNotTouch [lindex $kept 0]
+  $net setDoNotTouch [lindex $kept 1]
+  lappend ::macro_gates [list $gate [$net getName] $pins]
 }
-foreach master $macro_masters {
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"] -filter "is_clock"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    lappend ::macro_clock_pins [list $iterm [$net getName] $pin]
-    $iterm disconnect
-  }
-}
-utl::info FLW 950 "[llength $::macro_clock_pins] macro clock pins taken off the clock net before the tree."
+utl::info FLW 950 "[llength $::macro_gates] memory clock gates taken off the clock net before the tree."

@@ -9,6 +9,31 @@ set setup_floor 100.0
 set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set block [ord::get_db_block]
 set inserted 0
+
+# Each buffer is counted by the class of the endpoint that it delays: the first in front of an endpoint
+# by the endpoint's pin, a further one in front of the same endpoint as chain.
+set ::hold_classes [dict create]
+set ::hold_seen [dict create]
+proc ::hold_class_count {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set pin [[$iterm getMTerm] getName]
+  set key "[$inst getName]/$pin"
+  if {[dict exists $::hold_seen $key]} {
+    set class chain
+  } elseif {[$master isBlock]} {
+    set class "macro input"
+  } elseif {[regexp {^ICG} [$master getName]]} {
+    set class "clock gate $pin"
+  } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    set class "register $pin"
+  } else {
+    set class "other $pin"
+  }
+  dict set ::hold_seen $key 1
+  dict incr ::hold_classes $class
+}
+
 for {set round 1} {$round <= 8} {incr round} {
   # The paths go stale with the first edit, so the endpoints are collected before any.
   set endpoints {}
@@ -23,6 +48,7 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   set count 0
   foreach iterm $chosen {
+    ::hold_class_count $iterm
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block $hold_master "endpoint_hold_$inserted"]
     set delayed [odb::dbNet_create $block "endpoint_hold_net_$inserted"]
@@ -46,3 +72,6 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 utl::info FLW 956 "$inserted hold buffers in front of endpoints"
+dict for {class count} $::hold_classes {
+  utl::info FLW 953 "hold buffers at the tree by endpoint class: $class $count"
+}

@@ -57,6 +57,9 @@ export POST_CTS_TCL = flow/common/cts_attach.tcl
 # their read data has 300 ps to spare, so the stores hang on the register tree 30 ps (slow corner)
 # after the registers' mean. Their few hundred inputs then need more hold buffers for the 50 ps hold.
 export MACRO_CLOCK_ADVANCE = -30
+# Each memory's clock gate, sized from the RTL's ICGx1 at the floorplan (flow/common/macro_gates.tcl). After
+# the tree it drives one buffer of the tree's kind beside the macro's clock pins.
+export MACRO_GATE_CELL = ICGx3_ASAP7_75t_R
 # The flow unsets SDC_FILE before the tree; the hook reads the SDC again from this copy of the name.
 export REPAIR_SDC_FILE := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,4 +1,6 @@
 source flow/common/scan_swap.tcl
+source flow/common/macro_gates.tcl
+::size_macro_gates
 source flow/common/pins.tcl
 
 set block [ord::get_db_block]

@@ -56,6 +56,9 @@ export POST_CTS_TCL = flow/pds_slice/post_cts.tcl
 # Every SRAM input needs 50 ps of hold. The SRAMs hang on the register tree this much (ps, slow corner)
 # ahead of the registers' mean, which covers most of it; the paths into them keep over 250 ps of setup.
 export MACRO_CLOCK_ADVANCE = 60
+# Each memory's clock gate, sized from the RTL's ICGx1 at the floorplan (flow/common/macro_gates.tcl). After
+# the tree it drives one buffer of the tree's kind beside the macro's clock pins.
+export MACRO_GATE_CELL = ICGx3_ASAP7_75t_R
 # The flow unsets SDC_FILE before the tree; the hook reads the SDC again from this copy of the name.
 export REPAIR_SDC_FILE := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,7 +1,8 @@
 # Memory port duty on the sign-off workload (make memory-duty): the top's bench on the RTL in Verilator,
 # with scripts/memory_duty/duty_monitor.sv beside it as a second top module. Writes
 # $(WORK)/checks/memory_duty/workload.log, one 'memory' line per memory (38), and fails if a line is
-# missing, if the bench does not pass, or if a port is enabled at an edge where its gate condition is low.
+# missing, if the bench does not pass, if a port is enabled at an edge where its gate condition is low, or
+# if a memory's clock enable in the RTL differs from the condition that the monitor counts.
 
 MEMORY_DUTY := $(WORK)/checks/memory_duty
 memory_duty_files = $(filter-out rtl/thermal_sensor.v,$(shell python3 -c "import json; d = json.load(open('designs/pds_top.json')); print(' '.join(d['files'] + d['bench']['files']))"))
@@ -22,5 +23,6 @@ $(MEMORY_DUTY)/workload.log: $(MEMORY_DUTY)/sim
 	grep -q '^BENCH PASS' $@.tmp || { echo "FAIL: the workload bench did not pass"; exit 1; }
 	test "$$(grep -c '^memory ' $@.tmp)" = 38 || { echo "FAIL: not 38 memory lines"; exit 1; }
 	! grep '^memory .* miss [1-9]' $@.tmp || { echo "FAIL: a port enabled while its gate condition is low"; exit 1; }
+	test "$$(grep -c '^memory .* differ 0$$' $@.tmp)" = 38 || { echo "FAIL: an RTL clock enable differs from its gate condition"; exit 1; }
 	mv $@.tmp $@
 	grep '^memory ' $@
