@@ -268,6 +268,19 @@ Ordering on one register, by transfer cycle:
 A macro read of a row that is written in the same cycle returns the row's old
 contents. The models of the macros do the same.
 
+Every macro's clock is gated. The gate of a register-file macro is open in a
+cycle in which either port's oldest request names its bank (or the shared
+registers), writeback slot 0 names its bank with a lane of its half in the mask,
+or its bank's sequencer queue holds a row with a lane of its half. The read and
+write clocks of a macro come from the one gate, so a read issued at the edge
+where a writeback writes the same row still returns the old contents. The two
+stores' gate is open while a program runs or a packet waits at the head of the
+intake. A macro whose clock is stopped must behave as at an edge with every
+port enable low: it keeps its contents and its read data. The models of the
+macros do so (a read updates the data output only at a clock edge with the
+read or chip enable high), and their Liberty views time the data output only
+from the clock's rising edge, so no output changes without an edge.
+
 Task stream
 -----------
 

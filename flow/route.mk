@@ -109,3 +109,14 @@ endef
 $(foreach p,$(PARTITIONS),$(eval $(call view_rules,$(p))))
 
 views-routed: $(foreach p,$(PARTITIONS),views-$(p))
+
+# MEMORY CLOCK GATES
+# Each memory's gate, its clock arrival, edges and the slack around the macro, one corner a session, on the
+# global-route database unless STAGE says otherwise (flow/common/macro_gate_report.tcl).
+.PHONY: $(foreach p,$(PARTITIONS),macro-gates-$(p))
+$(foreach p,$(PARTITIONS),macro-gates-$(p)): macro-gates-%:
+	for corner in ss ff; do \
+		LEVEL=$* STAGE=$(or $(STAGE),5_1_grt) CORNER=$$corner $(openroad) flow/common/macro_gate_report.tcl \
+			> $(WORK)/checks/macro_gates_$*_$$corner.log 2>&1 || { tail -n 20 $(WORK)/checks/macro_gates_$*_$$corner.log; exit 1; }; \
+		tail -n 11 $(WORK)/checks/macro_gates_$*_$$corner.log; \
+	done

@@ -37,6 +37,12 @@ lef = "views/thermal_sensor.lef"
 lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
 model = ["tb/pds_sensor_pkg.sv", "tb/thermal_sensor_model.sv"]
 
+# Edges of each register-file macro's gated clock, which the outputs cannot show.
+[[extra_bench]]
+top = "slice_gate_tb"
+files = ["tests/slice_gate_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -5,17 +5,27 @@
 # sizes each of these gates to MACRO_GATE_CELL before placement. The tree step (cts_detach.tcl and
 # cts_attach.tcl) then takes the gates off the clock net and taps them onto the register tree.
 
-# The clock gate that drives a macro's clock net, or NULL. Buffers on the way are not allowed: the flow
-# adds none there, and one would sit between the gate and the pins that the tap step balances.
+# The clock gate that drives a macro's clock net, through the buffer that the tree step puts after it,
+# or NULL.
 proc ::macro_gate_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-        return $inst
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
+    }
+    if {$driver eq "NULL"} {
       return NULL
     }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return $driver
+    }
+    if {![regexp {^BUF} $master] || [[$driver findITerm A] getNet] eq "NULL"} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return NULL
 }

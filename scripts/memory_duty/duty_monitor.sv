@@ -47,8 +47,13 @@ module duty_slice #(parameter integer SLICE = 0) (
     endfunction
 
     function automatic bit write_gate(input integer b, input integer h);
+`ifdef DUTY_SELFTEST
+        // a monitor that leaves out the writeback slot, for make memory-duty-selftest
+        write_gate = queue_valid[b] & |queue_mask[4*b+2*h +: 2];
+`else
         write_gate = (wb_slot_valid[0] & (wb_head_addr[1:0] == b[1:0]) & |wb_head_mask[2*h +: 2])
                    | (queue_valid[b] & |queue_mask[4*b+2*h +: 2]);
+`endif
     endfunction
 
     always @(posedge clk) begin

@@ -10,19 +10,34 @@ memory_duty_files = $(filter-out rtl/thermal_sensor.v,$(shell python3 -c "import
 .PHONY: memory-duty
 memory-duty: $(MEMORY_DUTY)/workload.log
 
+memory_duty_build = verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP $(2) -Mdir $(1)/obj -o sim \
+	$(memory_duty_files) tb/models/*.v tb/thermal_sensor_model.sv scripts/scan_flush/asap7_seq.v \
+	scripts/memory_duty/duty_monitor.sv > $(1)/build.log 2>&1
+
+duty_checks = grep -q '^BENCH PASS' $(1) || { echo "FAIL: the workload bench did not pass"; exit 1; }; \
+	test "$$(grep -c '^memory ' $(1))" = 38 || { echo "FAIL: not 38 memory lines"; exit 1; }; \
+	! grep '^memory .* miss [1-9]' $(1) || { echo "FAIL: a port enabled while its gate condition is low"; exit 1; }; \
+	test "$$(grep -c '^memory .* differ 0$$' $(1))" = 38 || { echo "FAIL: an RTL clock enable differs from its gate condition"; exit 1; }
+
 $(MEMORY_DUTY)/sim: designs/pds_top.json $(wildcard rtl/*.v tb/*.sv tb/models/*.v) scripts/scan_flush/asap7_seq.v \
 		scripts/memory_duty/duty_monitor.sv
 	rm -rf $(MEMORY_DUTY)/obj && mkdir -p $(MEMORY_DUTY)
-	verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Mdir $(MEMORY_DUTY)/obj -o sim \
-		$(memory_duty_files) tb/models/*.v tb/thermal_sensor_model.sv scripts/scan_flush/asap7_seq.v \
-		scripts/memory_duty/duty_monitor.sv > $(MEMORY_DUTY)/build.log 2>&1
+	$(call memory_duty_build,$(MEMORY_DUTY))
 	cp $(MEMORY_DUTY)/obj/sim $@
 
 $(MEMORY_DUTY)/workload.log: $(MEMORY_DUTY)/sim
 	$< +test=workload > $@.tmp
-	grep -q '^BENCH PASS' $@.tmp || { echo "FAIL: the workload bench did not pass"; exit 1; }
-	test "$$(grep -c '^memory ' $@.tmp)" = 38 || { echo "FAIL: not 38 memory lines"; exit 1; }
-	! grep '^memory .* miss [1-9]' $@.tmp || { echo "FAIL: a port enabled while its gate condition is low"; exit 1; }
-	test "$$(grep -c '^memory .* differ 0$$' $@.tmp)" = 38 || { echo "FAIL: an RTL clock enable differs from its gate condition"; exit 1; }
+	$(call duty_checks,$@.tmp)
 	mv $@.tmp $@
 	grep '^memory ' $@
+
+# The checks must reject a monitor whose bank write condition leaves out the writeback slot.
+.PHONY: memory-duty-selftest
+memory-duty-selftest:
+	rm -rf $(MEMORY_DUTY)/selftest && mkdir -p $(MEMORY_DUTY)/selftest
+	$(call memory_duty_build,$(MEMORY_DUTY)/selftest,+define+DUTY_SELFTEST)
+	$(MEMORY_DUTY)/selftest/obj/sim +test=workload > $(MEMORY_DUTY)/selftest/workload.log
+	if ( $(call duty_checks,$(MEMORY_DUTY)/selftest/workload.log) ) > $(MEMORY_DUTY)/selftest/verdict.txt 2>&1; then \
+		echo "FAIL: the checks passed a monitor that leaves out the writeback slot"; exit 1; fi
+	grep -q 'FAIL: a port enabled while its gate condition is low' $(MEMORY_DUTY)/selftest/verdict.txt
+	echo "memory-duty-selftest: the checks failed as meant"; tail -n 1 $(MEMORY_DUTY)/selftest/verdict.txt
