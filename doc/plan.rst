@@ -416,21 +416,137 @@ sensor's pins, against 11.62% and 10.75% for the first grid read the same way
 check on the placed top before global routing, and the flow routes only a grid
 that passes it.
 
-The register files' clocks are not gated. Their Liberty charges 1.345 pJ on
-each edge of each of a macro's two clocks, about 4.8 mW a macro at 900 MHz, and
-the wrappers drive both clocks every cycle. Gating each macro clock with its
-port's enable through the clock-gate wrapper would save most of that on a
-workload that reads and writes a bank in few cycles. We left it out: with the
-grid above the top meets its IR share at the full figure, and the gate would sit
-in the launch of the operand read, whose slice path had 18 ps of setup at global
-route (run grt-6), and would need the SRAM clock taps, which hang each macro's clock pins on the
-register tree after the tree is built, rebuilt around the gates.
-
 Each partition builds its own clock tree. The top's tree starts at the south
 pin and drives each partition's clock pin early by that partition's insertion
 delay, so that the registers on both sides of every partition boundary see the
-same arrival. The SRAM clock pins hang on the register tree, not on a separate
-macro tree.
+same arrival. The memories' clock gates are tapped onto the register tree, not
+onto a separate macro tree.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 left the memories' clocks free-running. Their Liberty charges
+1.345 pJ on each edge of each of a register file's two clocks, so each bank
+macro drew 4.97 mW and each store 2.55 mW on the sign-off workload, 44.76 mW of
+the slice's 65.98 mW (the run record "Memory clock gating: the baseline"). On
+that workload a bank macro's ports are enabled in 13 to 14% of the cycles and a
+store's in 5 to 8%. Since release 1.1 every memory's clock goes through its own
+pds_clock_gate in the macro's wrapper, with ``scan_en`` on the test enable.
+
+The gate's latch wants its enable before the gate's clock rises, about 100 ps
+ahead of the macro pin, so the same-cycle port enables cannot feed it (the bank
+write enable comes out of the grant, +58.9 ps at ``wen_in`` on the 1.0 run). The
+enable is a wider condition decided from registers, and the exact enables stay
+on the macro's ports, so latencies and contents are unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - gate open when
+     - duty on the workload
+   * - bank b, half h
+     - either port's oldest request names bank b, writeback slot 0 names bank
+       b with a lane of half h, or bank b's queue head has a lane of half h
+     - 12.7 to 14.3%
+   * - shared copy
+     - either port's oldest request names the shared registers, or the
+       shared queue has a head row with a lane
+     - 4.2%
+   * - both stores
+     - the core runs, or a packet waits at the head of the intake
+     - 34.6%
+
+Each condition covers its enables by construction. A bank read enable is an
+issued oldest request of a port for that bank. A bank write enable is either
+the head writeback (slot 0, its bank, its lane mask) or a queue pop for the bank
+with the queue head's lane mask. The shared copy's enables are the same with
+the shared flag. A store's ``ce_in`` is the core's request while it runs and
+otherwise an intake access, which is always taken from the head packet. The
+workload confirms it (make memory-duty: no enabled port outside its gate, and
+the RTL's enables equal to the counted conditions on all 38 memories).
+
+One gate drives both clock pins of a register file. A read issued at the edge
+where a writeback writes the same row must return the old contents, and
+neither the Liberty nor the models check the order of the two edges, so the
+pins share one net and one edge. Two gates of the same cell would save about
+2.6 mW a slice more (the read and write conditions apart), at the price of a
+skew bound between them that no check would hold.
+
+The RTL keeps ICGx1. It cannot drive a macro's two clock pins (about 25 fF each,
+past its 46 fF limit). The floorplan hook sizes each memory's gate to ICGx3 and
+the tree step puts a BUFx12 of the tree's own kind beside the macro after it,
+which drives both pins. At global route the gate and its buffer take 106 ps at
+the slow corner and 57 ps at the fast one, and the edge at the macro pins is 48
+ps (slow) and 27 ps (fast).
+
+The tree builder would put the gates on a macro tree of their own, so the tree
+step takes each gate's clock pin off the clock net before the tree and then
+taps it onto the net that feeds the nearest leaf buffer of the free-running
+tree, or one further up that chain. The tap is chosen so that the macro pin,
+with the gate's and the buffer's delay, comes nearest to the registers' mean
+arrival less MACRO_CLOCK_ADVANCE (60 ps early in the slice, 30 ps late in the
+sequencer). The taps lie one tree level apart, so the slice's macros land 45
+to 50 ps early at the slow corner (60 in 1.0) and the stores 34 and 37 ps late
+(44 and 45 in 1.0). The step stops if a macro clock pin is not driven by a
+gate, so a flow that would hang the pins on a free-running buffer cannot pass.
+
+What this does to the paths around the macros, at the slice's global route
+(make macro-gates-pds_slice):
+
+* SRAM hold: every macro input needs 50 ps. The slice's macros are clocked 10
+  to 15 ps later than in 1.0, so their inputs need a little more delay. The
+  tree step put 70 hold buffers at macro inputs (51 in 1.0), and the worst
+  hold slack into a macro is +16.5 ps at the fast corner.
+* Operand read setup: the macro launches the read data, so a later clock
+  shortens it. The worst path out of a macro has +406 ps at the slow corner.
+* Write setup: the same-cycle grant and steer land at ``wen_in``,
+  ``waddr_in`` and ``wdata_in``, and gain from a later macro clock. The
+  worst path into a macro has +154 ps.
+* Gate enable setup: the gate's clock arrives about 150 ps before the
+  registers' mean, which the enable must meet from the registers that decide
+  it. The worst enable has +197 ps (the shared macro's).
+
+In the sequencer the store address is the tightest path into a macro, as in
+1.0. The stores now land 7 to 8 ps earlier, and that path has +12.7 ps at the
+tree stage.
+
+Hold buffers at the tree, by the endpoint that each delays (tree stage of
+release 1.0's commit rebuilt on this machine, and of release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint class
+     - slice 1.0
+     - slice 1.1
+     - sequencer 1.0
+     - sequencer 1.1
+   * - scan input (SI)
+     - 861
+     - 785
+     - 541
+     - 540
+   * - register data (D)
+     - 516
+     - 558
+     - 502
+     - 536
+   * - macro input
+     - 51
+     - 70
+     - 75
+     - 55
+   * - further buffers in chains
+     - 1,481
+     - 1,470
+     - 1,209
+     - 1,274
+   * - total
+     - 2,909
+     - 2,883
+     - 2,327
+     - 2,405
 
 Timing budgets
 --------------

@@ -2,7 +2,8 @@
 # For each memory: its clock gate, the clock arrival at the gate and at the macro against the registers'
 # mean, the gate's and the macro pin's edge, the gate enable's setup and hold slack, and the worst setup
 # and hold slack into the macro and out of it. STAGE is a database of the level (5_1_grt by default,
-# read with placement parasitics; 6_final is extracted), CORNER one of ss, tt and ff.
+# read with placement parasitics; 6_final is extracted), CORNER one of ss, tt and ff. Stops if a macro's
+# clock pins are not on one net.
 
 source flow/common/load_level.tcl
 source flow/common/macro_gates.tcl
@@ -58,6 +59,11 @@ dict for {name pins} [::macro_clock_gates] {
   set gate_clock [::sta_pin_of [$gate findITerm CLK]]
   set gate_out [::sta_pin_of [$gate findITerm GCLK]]
   set enable [::sta_pin_of [$gate findITerm ENA]]
+  # A read at the edge of a write sees the old row only if both clock pins switch together.
+  set nets [lsort -unique [lmap iterm $pins {[$iterm getNet] getName}]]
+  if {[llength $nets] != 1} {
+    utl::error FLW 941 "[$macro getName] has its clock pins on [llength $nets] nets: $nets"
+  }
   set pin_slew 0.0
   set macro_at 0.0
   foreach iterm $pins {
