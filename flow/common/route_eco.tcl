@@ -152,6 +152,11 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 960 "[$bterm getName] buffered by [$buffer getName]"
 }
 
+# LEVEL'S OWN EDITS
+if {[info exists ::env(ECO_TCL)]} {
+  source $::env(ECO_TCL)
+}
+
 # SLEW AND CAPACITANCE
 # Only real misses: the repair before routing keeps its margin, and each routing round here is a full
 # pass of the router over the block (over 40 minutes on the slice for two nets).
