@@ -9,17 +9,40 @@ set aim $::env(PORT_ECO_AIM)
 set step $::env(PORT_ECO_STEP)
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
-# Registers that an input port reaches, or that reach an output port, other than through the clock ports.
+# Registers that an input port reaches, or that reach an output port, through standard cells alone, as
+# the tree step finds them (flow/pds_top/post_cts.tcl).
 set port_registers {}
-set inputs [lmap port [all_inputs] {expr {[regexp {^(clk|sensor_clk|scan_en)$} [get_full_name $port]] ? [continue] : $port}}]
-foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] [all_fanin -to [all_outputs] -startpoints_only -flat]] {
-  if {[get_property $pin is_port]} {
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(scan_en|clk|sensor_clk)$} [$bterm getName]]} {
     continue
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
-  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-    dict set port_registers [$inst getName] [$inst findITerm CLK]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set nets [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {$output != [$iterm isOutputSignal] || [$master isBlock] || [regexp {^ICG} [$master getName]]} {
+          continue
+        }
+        if {[regexp {^(DFF|SDF)} [$master getName]]} {
+          dict set port_registers [[$iterm getInst] getName] [[$iterm getInst] findITerm CLK]
+          continue
+        }
+        foreach other [[$iterm getInst] getITerms] {
+          set other_net [$other getNet]
+          if {$output != [$other isOutputSignal] && $other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"
+              && ![dict exists $seen [$other_net getName]]} {
+            dict set seen [$other_net getName] 1
+            lappend next $other_net
+          }
+        }
+      }
+    }
+    set nets $next
   }
 }
 
