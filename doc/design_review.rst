@@ -219,3 +219,66 @@ placement after the RTL was written, and were given the same treatment.
      - scripts/check_floorplan.tcl on the placed slice, and the scan flush of
        the closing run (route-8: five chains of 1,099 or 1,100 flops, each
        flushed)
+
+Memory clock gating
+-------------------
+
+These came with the clock gating of every memory in release 1.1 and were
+given the same treatment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A gate enabled by a macro's own port enables misses its latch's setup:
+       the gate's clock rises about 100 ps before the macro pin, and the bank
+       write enable comes out of the same-cycle grant (+58.9 ps at
+       ``wen_in`` on the 1.0 run), so a write in the cycle after an idle one
+       would find the clock stopped.
+     - high
+     - The gate's enable is a wider condition decided from registers (port
+       heads, writeback slot 0, queue heads; for the stores, the core's
+       running flag or a waiting packet). The exact enables stay on the
+       macro's ports.
+     - make macro-gates-pds_slice and -pds_seq (enable setup and hold of every
+       gate); setup and hold at every corner in signoff-22 and
+       signoff-23; make memory-duty (no enabled port outside its gate, RTL
+       enables equal to the conditions); ``slice_gate_tb``
+   * - G2
+     - With one gate for each clock pin, a skew between ``wclk`` and
+       ``rclk`` could let a read at the edge of a write return the new row.
+       Neither the Liberty nor the models check the order of the two edges,
+       so sign-off and the bench would pass.
+     - high
+     - One gate for both pins of a register file. The tree step puts one
+       buffer after it, and both pins are on the buffer's net.
+     - make macro-gates-pds_slice (stops unless both pins of each macro are
+       on one net, seen to fail on a database with ``wclk`` moved to a
+       second buffer)
+   * - G3
+     - The RTL's ICGx1 cannot drive a macro's clock pins: with two pins (50
+       fF) it is past its 46 fF limit, and at 26 fF its edge is about 230 ps
+       against the clock-pin limit of 60 ps.
+     - high
+     - The floorplan sizes each memory's gate to ICGx3, and the tree step
+       puts a BUFx12 after it beside the macro.
+     - clock-pin slew and electrical in signoff-22 and signoff-23;
+       the edge at each macro pin in make macro-gates-pds_slice
+   * - G4
+     - The 1.0 tree step hangs each macro's clock pins on a new buffer fed
+       from the free-running tree, so that no clock gate lies in the path.
+       Left as it was, it would undo the gating and fail equivalence.
+     - high
+     - The tree step takes each gate's clock pin off the net and taps the
+       gate onto the register tree, keeping the gate's path to its macro. It
+       stops if a macro clock pin is not driven by a gate (seen to fail on
+       release 1.0's tree database).
+     - equivalence and gate-level simulation of the final netlist in
+       signoff-22 and signoff-23; the memories' power against their
+       bounds (the run record "Memory clock gating: the release run"); slice_gate_tb

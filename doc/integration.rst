@@ -8,9 +8,13 @@ clocks and supply, the sensor's measured supply drop and interface slack, and
 what the blocks around pds_top must do. What is seen at the ports is specified
 in the interface specification and is not repeated here.
 
-Every figure names the run that made it. The release run is route-11
-(pds_slice), route-12 (pds_seq) and route-14 (pds_top), with the sign-off runs
-signoff-12, signoff-13 and signoff-15 (the run record "The release run"). The
+Every figure names the run that made it. The hand-off views, the IR drops and
+the power come from release 1.1: route-18 (pds_slice), route-19 (pds_seq) and
+route-21 (pds_top), with the sign-off runs signoff-22, signoff-23 and
+signoff-24 (the run record "Memory clock gating: the release run"). The other
+figures come from release 1.0's release run, route-11, route-12 and route-14
+with signoff-12, signoff-13 and signoff-15 (the run record "The release run"),
+and were not read again on release 1.1. The
 sensor's interface slack comes from the top's final timing on route-14
 (flow/pds_top/final_timing.tcl, as ``make clock-pds_top`` runs it, one corner
 a session). Figures that rest on a partition's abstract, on the sensor's
@@ -20,8 +24,8 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views into build/handoff, one folder a level.
-The hand-off of the release run was built from the databases of route-11,
-route-12 and route-14.
+The hand-off of release 1.1 was built from the databases of route-18,
+route-19 and route-21, after its release run.
 
 .. list-table::
    :header-rows: 1
@@ -241,26 +245,26 @@ partitions'.
      - run
    * - pds_slice
      - 0.5%
-     - 0.258% (1.81 mV)
-     - 0.240% (1.68 mV)
-     - signoff-12
+     - 0.288% (2.01 mV)
+     - 0.262% (1.84 mV)
+     - signoff-22
    * - pds_seq
      - 0.5%
-     - 0.237% (1.66 mV)
-     - 0.161% (1.13 mV)
-     - signoff-13
+     - 0.227% (1.59 mV)
+     - 0.219% (1.54 mV)
+     - signoff-23
    * - pds_top
      - 2.5%
-     - 1.308% (9.16 mV, at u_slice1)
-     - 1.425% (9.98 mV, at u_slice2)
-     - signoff-15
+     - 0.607% (4.25 mV, at the sensor's pin)
+     - 0.605% (4.24 mV, at u_slice2)
+     - signoff-24
 
 The sign-off IR analysis runs at 0.70 V with each level's power on the workload
 below. A partition is solved with ideal supplies on its M6 pin straps. The top
 draws each partition's whole power at the centre of each of its pin straps,
 since it sees the partition as an abstract, so the top's figures are
 estimates. The partitions' and the top's drops add, and their sum stays under
-3% on each rail (1.57% on VDD and 1.67% on VSS at the slices).
+3% on each rail (0.90% on VDD and 0.87% on VSS at the slices on release 1.1).
 
 Power on the workload
 ---------------------
@@ -277,17 +281,21 @@ estimate.
      - power (mW)
      - run
    * - pds_slice, each of four
-     - 66.0, of which 63.8 in its nine SRAMs
-     - signoff-12
+     - 27.7, of which 25.6 in its nine SRAMs (19 of that the specification's
+       macro figures)
+     - signoff-22
    * - pds_seq
-     - 15.1, of which 12.1 in its two SRAMs
-     - signoff-13
+     - 11.9, of which 8.9 in its two SRAMs
+     - signoff-23
    * - pds_top, own cells
-     - 2.9 (clock 1.04, registers 1.07, logic 0.74)
-     - signoff-15
+     - 2.8 (clock 1.04, registers 1.08, logic 0.69)
+     - signoff-24
    * - pds_top, whole
-     - 284.6, with the partitions and 2.8 for the sensor
-     - signoff-15
+     - 128.2, with the partitions and 2.8 for the sensor
+     - signoff-24
+
+Every memory's clock is gated since release 1.1, and the figures above are on
+the same workload as release 1.0's (66.0, 15.1 and 284.6 mW).
 
 Thermal sensor
 --------------
@@ -315,12 +323,12 @@ over the sensor feeds the M9 straps above it.
      - run
    * - static drop at the VDD pin
      - 1% of 0.70 V
-     - 0.62% (4.31 mV)
-     - signoff-15
+     - 0.607% (4.25 mV)
+     - signoff-24
    * - static rise at the VSS pin
      - 1% of 0.70 V
-     - 0.45% (3.16 mV)
-     - signoff-15
+     - 0.443% (3.10 mV)
+     - signoff-24
 
 The analysis runs on the grid and feed points above, with every level at its
 power on the workload. It loads the sensor with 2.8 mW, the 1.4 mW leakage of

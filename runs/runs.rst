@@ -650,6 +650,76 @@ The records below the table give the cause and the fix for each step.
      - 331 (M4.W.3, listed)
      - 7,809 cells, 51.0%
      - e0b3755; SIGNOFF OPEN: 28 passed, drc open on the tool row alone; figures equal to signoff-15; make ended with status 0 after 2 h 25 min
+   * - route-18
+     - pds_slice
+     - release 1.1, memory clocks gated; detailed route 6 threads, 47.0 min; eco-14 found nothing to repair
+     - +23.3 at global route
+     - 0
+     - +11.8 fast at global route
+     - 0
+     - 9,287 first pass, 0 at the end
+     - 19,097 cells
+     - ca8c457
+   * - route-19
+     - pds_seq
+     - release 1.1; detailed route 6 threads, 48.9 min; eco-15 found nothing to repair
+     - +8.1 at global route
+     - 0
+     - +12.0 fast at global route
+     - 0
+     - 9,313 first pass, 0 at the end
+     - 25,676 cells
+     - ca8c457
+   * - route-20
+     - pds_top
+     - release 1.1, on the gated partitions' views
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (router)
+     - 7,061 cells
+     - ca8c457; signoff-21 FAIL on clocks alone: u_reset.slice_stage2[0] 63.4 ps before the mean at SS (limit 55.5), stopped in its drc
+   * - route-21
+     - pds_top
+     - route-20 from its repair after routing, with the port-register step: 2 delay buffers, 1 hold buffer, 5 nets routed again
+     - +29.45 by the repair's timer
+     - 0
+     - +5.82 fast by the repair's timer
+     - 0
+     - 0
+     - 7,064 cells
+     - d5f8f23
+   * - signoff-22
+     - pds_slice
+     - full sign-off run of route-18 and eco-14
+     - +32.2
+     - 0
+     - +4.2 fast
+     - 0
+     - 0
+     - 19,097 cells, 59.3%
+     - d5f8f23; SIGNOFF PASS, figures equal to signoff-19 (ca8c457); power 27.69 mW
+   * - signoff-23
+     - pds_seq
+     - full sign-off run of route-19 and eco-15
+     - +20.1
+     - 0
+     - +8.4 fast
+     - 0
+     - 0
+     - 25,676 cells, 56.2%
+     - d5f8f23; SIGNOFF PASS, figures equal to signoff-20 (ca8c457); power 11.85 mW
+   * - signoff-24
+     - pds_top
+     - full sign-off run of route-21
+     - +27.2
+     - 0
+     - +5.8 fast
+     - 0
+     - 357 (M4.W.3, listed)
+     - 7,064 cells, 51.0%
+     - d5f8f23; SIGNOFF OPEN: 28 passed, drc open on the tool row alone; power 128.2 mW; make ended with status 0
 
 Figures from the bench (``signoff run signoff/pds_top.toml --only
 lock,design,bench``, commit 03be699): load_cycles 70, fabric_stall_cycles 0,
@@ -701,3 +771,6 @@ Records
 * Memory clock gating: the baseline: each memory's 1.0 power on the sign-off
   workload against its port and gate duty, and the power bound of each memory
   for release 1.1 (make memory-duty).
+* Memory clock gating: the release run: every level laid out again with gated
+  memory clocks, the top's port registers set again after routing, and each
+  memory's power against its bound.

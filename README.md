@@ -14,117 +14,123 @@ top.
 ![pds_top floorplan: the four slices and the sequencer with their 38 SRAMs, the sensor and its halo, and the M7 bands kept for the fabric](runs/floorplan.svg)
 
 **The design as a whole is not signed off.** pds_slice and pds_seq are signed
-off (SIGNOFF PASS, signoff-16 and signoff-17). pds_top ends SIGNOFF OPEN
-(signoff-18): 28 checks pass and one item is open, drc rule M4.W.3, with 331
+off (SIGNOFF PASS, signoff-22 and signoff-23). pds_top ends SIGNOFF OPEN
+(signoff-24): 28 checks pass and one item is open, drc rule M4.W.3, with 357
 markers, all on supply-via enclosures over the SRAMs inside the partitions. The
 sign-off command draws those SRAMs' LEF pins only at the level that places
 them, so at the top each enclosure stands alone. The rule is listed in
 tb/pending as a 'tool:' row, and our own check (`make drc-nested-pins`)
-finds every marker on such a pin. One `make -j 3 signoff` from an empty build
-folder on a clean checkout built and checked every level in 2 h 25 min (the
-run record "The final run"). One listed miss remains among our own checks: the
-partition views read up to 53.5 ps more setup slack than flat timing at the
-slices' write-network inputs, and up to 23.5 ps more hold slack out of the
-partitions (`make view-compare`). The RTL is frozen.
+finds every marker on such a pin. One listed miss remains among our own checks:
+the partition views read more setup slack than flat timing at the slices'
+write-network inputs, and more hold slack out of the partitions (`make
+view-compare`, not run on release 1.1). The RTL of release 1.1 differs from
+1.0 only in the memories' clock gates and their enables.
 
 ## Targets and results
 
-Every figure comes from the final run (the run record "The final run"): one
-`make -j 3 signoff SIGNOFF_FLAGS=--record` from an empty build folder on a
-clean checkout of e0b3755, which built route-15 (pds_slice), route-16
-(pds_seq) and route-17 (pds_top) and ran the sign-off runs signoff-16,
-signoff-17 and signoff-18 (runs/signoff.csv) and our own checks. Slack is from
-the sign-off command on extracted parasitics. Every figure equals that of the
-release run of v1.0 but the slice's mutant score.
+Release 1.1 gates every memory's clock (the plan, section Memory clock gating).
+Every figure below comes from its release run (the run record "Memory clock
+gating: the release run"): `make -j 3 signoff SIGNOFF_FLAGS=--record` from an
+empty build folder on a clean checkout of ca8c457, which built route-18
+(pds_slice) and route-19 (pds_seq) and a first top, route-20. That top missed
+the port-register skew limit by 7.9 ps at one register, so a step was added to
+the top's repair after routing (d5f8f23), and the same make, started again in
+the same build folder, rebuilt the top from there (route-21) and ran the
+sign-off runs signoff-22, signoff-23 and signoff-24 (runs/signoff.csv) and our
+own checks. Slack is from the sign-off command on extracted parasitics. Release
+1.0's figures are in the section Releases.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1111 ps at SS, setup | met at every level | pds_slice +25.5 ps, pds_seq +16.9 ps, pds_top +44.7 ps | signoff-16, -17, -18 |
-| hold, every corner and mode | met | pds_slice +5.3 ps, pds_seq +4.5 ps, pds_top +4.0 ps (FF) | signoff-16, -17, -18 |
-| flat timing across the levels, extracted | clean | func: setup +23.8 ps at SS, +201.1 ps at TT and +262.8 ps at FF, hold +15.1 ps, +10.6 ps and +3.4 ps; shift: hold +15.1 ps, +10.6 ps and +2.5 ps; the partitions' views read up to 53.5 ps more setup slack than flat timing into the slices' write-network inputs (a listed miss of the view comparison) | make flat-timing, make flat-timing-typical and make view-compare on route-15, -16, -17 |
+| core clock 1111 ps at SS, setup | met at every level | pds_slice +32.2 ps, pds_seq +20.1 ps, pds_top +27.2 ps | signoff-22, -23, -24 |
+| hold, every corner and mode | met | pds_slice +4.2 ps, pds_seq +8.4 ps, pds_top +5.8 ps (FF) | signoff-22, -23, -24 |
+| flat timing across the levels, extracted | clean | func: setup +20.1 ps at SS and +271.3 ps at FF, hold +8.8 ps and +4.2 ps; shift: hold +17.0 ps and +4.2 ps; TT not run on release 1.1 | make flat-timing on route-18, -19, -21 |
+| power on the sign-off workload, release 1.1 | each memory at most its gate duty times its 1.0 figure plus 10% of it; about 40 mW a slice expected | every memory within its bound (table in the run record); pds_slice 27.69 mW (65.98 in 1.0), pds_seq 11.85 mW (15.07), pds_top 128.2 mW (284.6) | signoff-22, -23, -24; make memory-duty |
 | 16-lane task, 16 registers a lane, first beat to last row | at most 80 cycles | 70 | bench workload, every sign-off run |
 | fabric stall, execution writing back every other cycle | 0 cycles | 0 in every run | bench, every sign-off run |
 | operand latency, uncontended | at most 5 cycles | 3 | bench |
 | fabric beat to farthest bank, uncontended | at most 9 cycles | 7 aligned, 8 misaligned | bench workload, misaligned |
-| cells | about 112,000 placed | 106,510 routed: slice 18,201 a copy, sequencer 25,897, top 7,809 | layout checks, route-15, -16, -17 |
-| outline, fixed at RTL freeze | about 2.5:1, 52% in each partition | 499.662 x 199.800 um (2.50:1); slice 52.3%, sequencer 52.1% at sizing | layout checks; manawatu-pds plan, RTL freeze and outline |
-| channels between partitions | at most 12 um | 10.10 um between slices, 9.45 um sequencer to slice 2 | layout checks, route-17 |
-| sensor centre from outline centre | at most 15 um | 11.8 um | layout checks, route-17 |
-| M7 tracks reserved | one third | 31.9% of tracks, 31.8% of the outline, no M7 wire in the bands, and the top's abstract leaves them open | layout checks, route-17; the top's abstract check |
-| SLVT share | at most 28% of cells | slice 3.6%, sequencer 6.3%, top 5.4%, whole design 4.4% | layout checks, route-15, -16, -17 |
-| static IR drop, per rail | at most 3% (0.5% a partition, 2.5% the top) | slice 0.258%, sequencer 0.237%, top 1.31% VDD (9.16 mV), 1.43% VSS (9.98 mV) | signoff-16, -17, -18 |
-| IR drop at the sensor's supply pins | at most 1% | 0.62% VDD (4.31 mV), 0.45% VSS (3.16 mV) | signoff-18 |
-| port-register skew | 5% of the period (55.5 ps) | slice 39.0 ps, sequencer 22.9 ps, top 46.7 ps (SS) and 30.6 ps (FF) | signoff-16, -17, -18; layout checks, route-17 |
-| clock-pin slew at TT | at most 60 ps | slice 28.7 ps, sequencer 34.5 ps, top 34.6 ps | signoff-16, -17, -18 |
-| signal slew, every pin and the partitions' pins at the top | at most 320 ps | met at every level; at most 264.8 ps at the slices' write-network pins (SS) | signoff-16, -17, -18 |
-| scan chains | at most 1,500 flops, each flushed | 5 x 1,100 a slice, 4 x 1,113 sequencer, 27 chains in all; every chain flushes (27,453 flops) | scan flush, route-15, -16, -17 |
-| no control output unknown after reset | four-state simulation | passes at every level, RTL and netlist | reset simulation, route-15, -16, -17 |
-| mutants caught, per level | 85% all, 70% control | seq 100% and 80%, top 93.3% and 100%, slice 93.3% and 95% | signoff-16, -17, -18 |
-| line and branch coverage | 90% | 100% at every level | signoff-16, -17, -18 |
+| cells | about 112,000 placed | 109,128 routed: slice 19,097 a copy, sequencer 25,676, top 7,064 | layout checks, route-18, -19, -21 |
+| outline, fixed at RTL freeze | about 2.5:1, 52% in each partition | 499.662 x 199.800 um (2.50:1); slice 52.4%, sequencer 51.9% at sizing | layout checks; manawatu-pds plan, RTL freeze and outline |
+| channels between partitions | at most 12 um | 10.10 um between slices, 9.45 um sequencer to slice 2 | layout checks, route-21 |
+| sensor centre from outline centre | at most 15 um | 11.8 um | layout checks, route-21 |
+| M7 tracks reserved | one third | 31.9% of tracks, 31.8% of the outline, no M7 wire in the bands, and the top's abstract leaves them open | layout checks, route-21; the top's abstract check |
+| SLVT share | at most 28% of cells | slice 3.1%, sequencer 5.1%, top 5.9%, whole design 3.8% | layout checks, route-18, -19, -21 |
+| static IR drop, per rail | at most 3% (0.5% a partition, 2.5% the top) | slice 0.288%, sequencer 0.227%, top 0.607% VDD (4.25 mV), 0.605% VSS (4.24 mV) | signoff-22, -23, -24 |
+| IR drop at the sensor's supply pins | at most 1% | 0.607% VDD (4.25 mV), 0.443% VSS (3.10 mV) | signoff-24 |
+| port-register skew | 5% of the period (55.5 ps) | slice 49.9 ps, sequencer 27.7 ps, top 27.9 ps (SS) and 30.0 ps (FF) | signoff-22, -23, -24 |
+| clock-pin slew at TT | at most 60 ps | slice 48.1 ps, sequencer 41.8 ps, top 32.7 ps | signoff-22, -23, -24 |
+| signal slew, every pin and the partitions' pins at the top | at most 320 ps | met at every level; at most 272.3 ps at the slices' write-network pins (SS) | signoff-22, -23, -24 |
+| scan chains | at most 1,500 flops, each flushed | 5 x 1,100 a slice, 4 x 1,113 sequencer, 27 chains in all; every chain flushes (27,453 flops) | scan flush, route-18, -19, -21 |
+| no control output unknown after reset | four-state simulation | passes at every level, RTL and netlist | reset simulation, route-18, -19, -21 |
+| mutants caught, per level | 85% all, 70% control | seq 100% and 80%, top 90.0% and 100%, slice 93.3% and 100% (83.3% of all by the top's bench alone) | signoff-22, -23, -24 |
+| line and branch coverage | 90% | 100% at every level | signoff-22, -23, -24 |
 
 ## Status
 
-Release 1.1 (every memory clock gated, for power) is under way. Its baseline stands
-in the run record "Memory clock gating: the baseline" (make memory-duty): the
-memories' power bounds add up to 10.0 mW a slice (44.76 mW in 1.0) and 2.3 mW in
-the sequencer (5.10 mW). No RTL, flow or layout of release 1.1 is committed yet;
-every figure below is release 1.0's.
+Release 1.1 is built and recorded; its commit and tag are in the section
+Releases. Every memory's clock now runs only in cycles in which one of its ports
+may be enabled, and every memory's power is within the bound that the baseline
+set for it (the run records "Memory clock gating: the baseline" and "Memory
+clock gating: the release run").
 
 Closed, each with its run:
 
-- The specification, the design review, the reference model and its cases,
-  the protocol model, the RTL (frozen; manawatu-pds plan, RTL freeze and
-  outline) and the testbench (every run passes at every level).
-- Hold repair volume (the run record "Hold repair at the clock tree"),
-  detailed routing in 44.8 min and 59.7 min at six threads for the
-  partitions and 14.9 min at twelve for the top, and the repair after routing
-  (the run records "The release run" and "The final run").
-- The full rebuild: one `make -j 3 signoff` from an empty build folder on a
-  clean checkout of e0b3755 ended with status 0 in 2 h 25 min, with both
-  partitions signed off, the top open on the tool row alone and every check
-  of `make checks` passing (the run record "The final run").
-- Electrical and port buffers at every level. The top's SDC now sets a
-  transition limit of 320 ps on the design, so that the top's repair and its
-  sign-off run apply it at the partitions' pins, which their views leave
-  without one. The write network reached u_slice0 with a 568.5 ps edge in flat
-  timing on route-10; on the final run the slowest edge at a partition pin
-  is 264.8 ps.
-- Hold at the top after routing: the top's repair after routing now repairs
-  hold under 5 ps as well, since sign-off read the top's hold 1.1 ps lower
-  than the repair's own timer (signoff-14, -0.97 ps at FF).
+- The specification, the design review (with rows G1 to G4 on the gating), the
+  reference model and its cases, the protocol model, the RTL and the testbench
+  (every run passes at every level, with the locked bench unchanged).
+- Memory clock gating: one gate for both clock pins of each register file, the
+  gates sized up in the flow and tapped onto the register tree at the
+  macros' planned arrival, the gate enables checked against the conditions
+  (make memory-duty, make memory-duty-selftest), the gate edges checked by
+  the extra bench slice_gate_tb, and the gates' timing reported at global
+  route (make macro-gates-pds_slice, make macro-gates-pds_seq).
+- Setup margin at the slice and the sequencer at least as large as in 1.0
+  (+32.2 and +20.1 ps against +25.5 and +16.9 ps).
+- Hold repair volume at the tree (2,883 and 2,405 buffers, against 2,909 and
+  2,327 in 1.0; the plan, section Memory clock gating).
+- The top's port registers after routing: a step in the top's repair after
+  routing sets them again on the extracted tree (flow/pds_top/port_skew_eco.tcl).
 - Partition IR, top IR and the sensor's pins; clock-pin slew and port-register
-  skew at every level; flat timing across the hierarchy at SS, TT and FF, func
-  and shift.
-- The known risks of the specification, answered from the layout (the plan,
-  section Known risks in the layout; `make risk-figures`).
-- The hand-off views: `make handoff` builds them from the built layouts, the
-  top's abstract leaves the M7 bands open (checked when it is written), and
-  every view written a second time from the same databases is identical to
-  the first (`make views-rebuilt`, 39 files).
+  skew at every level; flat timing at SS and FF, func and shift.
+- The hand-off views: `make handoff` builds them from the built layouts, and
+  every view written a second time from the same databases is identical to the
+  first (`make views-rebuilt`, 39 files).
 
 Open:
 
-- pds_top drc rule M4.W.3, a 'tool:' row in tb/pending, as above. It was
-  tried again on signoff-18 with the same command (1.6d) and gave the same 331
-  markers.
-- The partitions' Liberty views against flat timing (`make view-compare`
-  fails): up to +53.5 ps of setup at the slices' write-network inputs, mean
-  +34.5 ps, and hold out of the partitions up to 23.5 ps better in the views.
-  The cause is the form of the views that write_timing_model writes. Their
-  setup and hold values are those of an ideal input edge, and each output has
-  one table, the late path's without derate, for setup and hold alike (the
-  run record "Partition views against the flat run", `make view-probe`). An
-  early derate of 0.90 on the partitions at the top would bring the hold
-  difference to +10.8 ps; it belongs to the top's next layout. Flat timing
-  passes, and the boundary is signed from it.
-- `signoff run --release` on the final run's databases: SIGNOFF PASS at
-  pds_slice and pds_seq (29 passed, the record check included), SIGNOFF FAIL at
-  pds_top, whose release bars allow no open item: 29 passed, drc failed on the
-  M4.W.3 tool row alone. The release run of v1.0 gave the same verdicts, and
-  release 1.0 goes out with the top not signed off.
+- pds_top drc rule M4.W.3, a 'tool:' row in tb/pending, as above. The
+  partitions' relayout moved the markers from 331 to 357, all on nested SRAM
+  pins (`make drc-nested-pins` on signoff-24), with the same command (1.6d).
+- `make view-compare` fails on release 1.0's databases (the run record
+  "Partition views against the flat run") and was not run on release 1.1.
+- `signoff run --release` was not run on release 1.1. The slice's mutant
+  score by the top's bench alone is 83.3%, under the release bar of 85%: the
+  gate mutants are caught only by the extra bench, which the release bars do
+  not count.
+- Flat timing at TT (`make flat-timing-typical`) was not run on release 1.1.
+  `make risk-figures` ran within make checks, and the plan's section Known
+  risks in the layout still quotes release 1.0's figures.
+- At global route the slice's hold repair put in 1,509 buffers (486 in 1.0),
+  so the slice has 19,097 cells against 18,201. The cause is not traced.
 - The sensor's power is counted twice in the top's IR and power figures (its
   Liberty's 1.4 mW and the 1.4 mW of the specification's macro figure), so
   they are on the safe side by 1.4 mW.
+
+## Releases
+
+A clone may carry no tags, so each release is named by the commit that its
+release run built.
+
+| release | built from | recorded in | figures |
+|---|---|---|---|
+| 1.0 | e0b3755 (tag v1.0) | f7f4f69, the run record "The final run" | setup +25.5 / +16.9 / +44.7 ps, hold +5.3 / +4.5 / +4.0 ps, power 65.98 / 15.07 / 284.6 mW (slice / sequencer / top), top IR 1.31% VDD; signoff-16, -17, -18 |
+| 1.1 | ca8c457, with the top's port-register step of d5f8f23 (tag v1.1 on the commit that records the run) | the run record "Memory clock gating: the release run" | setup +32.2 / +20.1 / +27.2 ps, hold +4.2 / +8.4 / +5.8 ps, power 27.69 / 11.85 / 128.2 mW, top IR 0.607% VDD; signoff-22, -23, -24 |
+
+Release 1.0 stays buildable from its commit: check out e0b3755 in a clone of
+its own, link its build/ to an empty folder of its own, and run `make -j 3
+signoff`. Its tree stage was rebuilt so on this machine for release 1.1's
+baseline, and gave 1.0's hold buffer counts to the buffer.
 
 ## Layout of the repository
 
@@ -163,10 +169,13 @@ the top's drc rule M4.W.3, for which `make drc-nested-pins` stands in.
 Stages rerun when the content of their inputs changes (stamps under
 build/stamps), so a new checkout over a kept build folder rebuilds only what
 changed. Keep build/ as a link to a folder outside the checkout. From an empty
-build folder, `make -j 3 signoff` runs the partitions side by side at six
-threads each (about 1 h 45 min) and the top after them at twelve (about 30
-minutes), with the partitions' sign-off runs beside the top's layout, then the
-top's sign-off run and the checks (the run records "The release run" and
-"Stage times"). `make view-compare` compares the partitions' views with flat
+build folder on a machine with 15 cores, `make -j 3 signoff` runs the
+partitions side by side at six threads each (their GDS after 1 h 01 min and
+1 h 05 min on release 1.1) and the top after them at twelve, with the
+partitions' sign-off runs beside the top's layout, then the top's sign-off run
+and the checks (the run records "Memory clock gating: the release run" and
+"Stage times"). `make memory-duty` counts each memory's port and gate duty on
+the workload, `make macro-gates-pds_slice` reports the memory clock gates at
+global route, and `make view-compare` compares the partitions' views with flat
 timing and fails, as listed above. `make picture-floorplan` draws the picture
 above from the routed databases.
