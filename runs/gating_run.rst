@@ -246,6 +246,43 @@ at global route is 17 ps later than in 1.0 at SS and 10 ps at FF, and most of
 the new buffers extend chains in front of scan and data inputs. We did not
 trace the cause further.
 
+Confirmation from an empty folder
+---------------------------------
+
+After release 1.1 was recorded, one uninterrupted ``make -j 3 signoff
+SIGNOFF_FLAGS=--record`` ran from an empty build folder on a clean checkout of
+8fa819e (tag v1.1), started at 22:19:31. It ended with status 0 after 2 h 14
+min 55 s (GNU time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished (UTC)
+     - after the start
+   * - pds_slice GDS
+     - 23:20:36
+     - 1 h 01 min
+   * - pds_seq GDS
+     - 23:26:44
+     - 1 h 07 min
+   * - pds_slice and pds_seq sign-off runs, SIGNOFF PASS
+     - 23:30:53 and 23:38:41
+     - 1 h 11 min and 1 h 19 min
+   * - pds_top GDS
+     - 00:07:38
+     - 1 h 48 min
+   * - pds_top sign-off run, SIGNOFF OPEN on the tool row alone; drc-nested-pins; make ends
+     - 00:34:26 (sign-off report 00:34:16)
+     - 2 h 15 min
+
+The top's repair after routing again put 2 delay buffers in front of
+u_reset.slice_stage2[0]. Every sign-off verdict and every figure that
+``--record`` writes equals those of signoff-22, -23 and -24 (runs/signoff.csv
+did not change), and every check of make checks passed with the same figures.
+The whole build is 10 minutes faster than release 1.0's final run (2 h 25 min,
+on another machine of the same kind).
+
 Checks that these runs did not make
 -----------------------------------
 

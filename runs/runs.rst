@@ -720,6 +720,16 @@ The records below the table give the cause and the fix for each step.
      - 357 (M4.W.3, listed)
      - 7,064 cells, 51.0%
      - d5f8f23; SIGNOFF OPEN: 28 passed, drc open on the tool row alone; power 128.2 mW; make ended with status 0
+   * - confirm-1
+     - all levels
+     - one make -j 3 signoff from an empty build folder, 2 h 15 min
+     - +32.2, +20.1, +27.2
+     - 0
+     - +4.2, +8.4, +5.8 fast
+     - 0
+     - 357 (M4.W.3, listed)
+     - as signoff-22, -23, -24
+     - 8fa819e; the same verdicts; runs/signoff.csv unchanged by --record
 
 Figures from the bench (``signoff run signoff/pds_top.toml --only
 lock,design,bench``, commit 03be699): load_cycles 70, fabric_stall_cycles 0,

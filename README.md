@@ -37,7 +37,10 @@ the port-register skew limit by 7.9 ps at one register, so a step was added to
 the top's repair after routing (d5f8f23), and the same make, started again in
 the same build folder, rebuilt the top from there (route-21) and ran the
 sign-off runs signoff-22, signoff-23 and signoff-24 (runs/signoff.csv) and our
-own checks. Slack is from the sign-off command on extracted parasitics. Release
+own checks. One uninterrupted `make -j 3 signoff` from an empty build folder
+on a clean checkout of the recorded commit (tag v1.1) then gave the same
+verdicts and recorded figures in 2 h 15 min. Slack is from the sign-off command
+on extracted parasitics. Release
 1.0's figures are in the section Releases.
 
 | target | specification | measured | run |
