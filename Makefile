@@ -17,6 +17,7 @@ include scripts/gate_sims.mk
 include scripts/flat_timing.mk
 include scripts/view_compare.mk
 include scripts/views_rebuilt.mk
+include scripts/view_arcs.mk
 include scripts/layout_checks.mk
 include scripts/top_grid_ir.mk
 include scripts/risk_figures.mk
@@ -105,7 +106,7 @@ $(WORK)/murphi/%.log: $(WORK)/murphi/%
 # reports, so they start in a make of their own once the top is laid out, beside the top's sign-off run.
 # A failing check stops none of the others (-k). drc-nested-pins reads the markers of the top's sign-off
 # run, so it comes last.
-CHECKS := scan-flush reset-x flat-timing layout-checks views-rebuilt risk-figures
+CHECKS := scan-flush reset-x flat-timing flat-timing-typical layout-checks views-rebuilt view-arcs view-compare risk-figures
 signoff: signoff-pds_slice signoff-pds_seq layout-pds_top
 	$(MAKE) --no-print-directory -k signoff-pds_top $(CHECKS)
 	$(MAKE) --no-print-directory drc-nested-pins
@@ -122,6 +123,17 @@ signoff-pds_top: views-routed $(call results,pds_top)/6_final.gds
 	signoff run signoff/pds_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES_pds_top) --out $(WORK)/signoff/pds_top
 
 checks: $(CHECKS) drc-nested-pins
+
+# RELEASE BARS
+# The sign-off command's release bars at every level, each in a folder of its own, on the databases that
+# make signoff left. make -j 3 release-bars runs the three side by side on 15 cores.
+RELEASE_CORES_pds_top ?= 7
+.PHONY: release-bars $(foreach l,$(LEVELS),release-bars-$(l))
+release-bars: $(foreach l,$(LEVELS),release-bars-$(l))
+
+$(foreach l,$(LEVELS),release-bars-$(l)): release-bars-%:
+	signoff run signoff/$*.toml --release -j $(or $(RELEASE_CORES_$*),$(SIGNOFF_CORES)) --out $(WORK)/signoff/release-$* \
+		> $(WORK)/signoff/release-$*.log 2>&1 && status=0 || status=$$?; tail -n 3 $(WORK)/signoff/release-$*.log; exit $$status
 
 # HAND-OFF
 # GDS, LEF abstract, Liberty at each corner, netlist, SPEF and SDC of every level, the sensor's views and

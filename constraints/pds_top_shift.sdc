@@ -20,6 +20,14 @@ foreach memory {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_256
   }
 }
 
+# The partitions' views hold their own 5% derates, and 10% on their SRAMs, in every table, so their
+# instances take no second derate here.
+set partition_views [get_lib_cells -quiet {*/pds_slice */pds_seq}]
+if {[llength $partition_views]} {
+  set_timing_derate -early 1.0 -cell_delay $partition_views
+  set_timing_derate -late 1.0 -cell_delay $partition_views
+}
+
 # PORT GROUPS
 set ex_inputs [get_ports {ex_rda_valid[*] ex_rda_addr[*] ex_rdb_valid[*] ex_rdb_addr[*] ex_wb_valid[*] ex_wb_addr[*] ex_wb_mask[*] ex_wb_data[*]}]
 set ex_outputs [get_ports {ex_rda_ready[*] ex_rda_data[*] ex_rda_rvalid[*] ex_rdb_ready[*] ex_rdb_data[*] ex_rdb_rvalid[*] ex_wb_ready[*]}]

@@ -71,7 +71,9 @@ $(foreach p,$(PARTITIONS),$(eval $(call route_rules,$(p))))
 # VIEWS AND HAND-OFF
 # One session for each corner, from the routed database with its own extraction, and from a copy of the
 # functional SDC without set_driving_cell. Each session also writes that corner's SPEF, figures and
-# mean clock arrival. The top's sign-off configuration reads the views from build/views.
+# mean clock arrival. The timing model is measured in a second session, which reads the functional SDC's
+# clocks and derates. The top's sign-off configuration reads the views from build/views.
+view_model = flow/common/views_model.tcl flow/common/views_liberty.py constraints/$(1)_func.sdc
 define view_rules
 views-$(1): $(WORK)/views/$(1).lef $(foreach c,$(CORNERS),$(WORK)/views/$(1)_$(c).lib) \
 	$(WORK)/$(1)/handoff/$(1).v $(WORK)/$(1)/insertion.txt
@@ -86,7 +88,7 @@ $(WORK)/views/$(1).lef: $(call results,$(1))/6_final.odb $(call stamps,flow/comm
 	$(call logged,$(WORK)/$(1)/handoff/lef.log,LEVEL=$(1) VIEW=lef $$(openroad) flow/common/views_write.tcl)
 
 $(WORK)/views/$(1)_%.lib: $(call results,$(1))/6_final.odb $(WORK)/$(1)/handoff/$(1)_views.sdc \
-		$(call stamps,flow/common/views_write.tcl flow/common/load_level.tcl)
+		$(call stamps,flow/common/views_write.tcl flow/common/load_level.tcl $(call view_model,$(1)))
 	mkdir -p $(WORK)/views
 	$(call logged,$(WORK)/$(1)/handoff/$$*.log,LEVEL=$(1) VIEW=$$* $$(openroad) flow/common/views_write.tcl)
 

@@ -173,7 +173,7 @@ abstract-bands-selftest: $(top_results)/6_final.odb
 	LEVEL=pds_top CHECK_LEF=$(WORK)/views/pds_top.lef $(openroad) flow/pds_top/abstract_lef.tcl 2>&1 | grep 'ABSTRACT BANDS'
 
 $(WORK)/views/pds_top_%.lib: $(top_results)/6_final.odb $(WORK)/pds_top/handoff/pds_top_views.sdc $(top_view_inputs) \
-		$(call stamps,flow/common/views_write.tcl flow/common/load_level.tcl)
+		$(call stamps,flow/common/views_write.tcl flow/common/load_level.tcl $(call view_model,pds_top))
 	mkdir -p $(WORK)/views
 	$(call logged,$(WORK)/pds_top/handoff/$*.log,LEVEL=pds_top VIEW=$* PARTITION_VIEWS=$(top_views) \
 		$(openroad) flow/common/views_write.tcl)

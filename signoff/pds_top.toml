@@ -14,6 +14,11 @@ sdc = ["constraints/pds_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/pds_top_shift.sdc"]
 
+# The partitions' views hold their own 5% derates in every table, so the SDC sets their instances' derates
+# to 1.0 and their cells are not derated twice.
+[timing]
+depth_derates = "the partitions' Liberty views are written from their own timing with 5% early and late derates on cells and nets (10% on their SRAMs) in every table, so the top sets the derate of the pds_slice and pds_seq instances to 1.0 and derates only its own cells and nets"
+
 [[macro]]
 name = "pds_slice"
 lef = "build/views/pds_slice.lef"

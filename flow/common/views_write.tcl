@@ -1,6 +1,7 @@
 # ROUTED VIEWS FOR THE TOP
 # VIEW=lef writes the abstract. VIEW=ss, tt or ff loads that corner alone, extracts the routed
-# database, and writes the SPEF, the timing figures, the registers' mean clock arrival and the timing model.
+# database, and writes the SPEF, the timing figures, the registers' mean clock arrival and the timing model
+# (flow/common/views_model.tcl and views_liberty.py).
 
 source flow/common/load_level.tcl
 set view $::env(VIEW)
@@ -50,4 +51,7 @@ report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -dig
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # TIMING MODEL
-write_timing_model -library_name ${::level}_$view $views/${::level}_$view.lib
+# Measured in a session of its own, because the port delays above can't be taken back, then written as
+# Liberty with a late and an early group for every arc.
+exec openroad -no_init -no_splash -threads [sta::thread_count] -exit flow/common/views_model.tcl >@ stdout 2>@ stderr
+exec python3 flow/common/views_liberty.py $handoff/${::level}_${view}_model.txt $views/${::level}_$view.lib >@ stdout 2>@ stderr
