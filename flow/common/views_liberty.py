@@ -184,6 +184,14 @@ def write_liberty(model, output):
     text.append(f"  cell ({model['level']}) {{\n    area : {model['area']:.3f};\n    is_macro_cell : true;\n"
                 "    dont_touch : true;\n    dont_use : true;\n")
 
+    def clock_tables(kind, pin, second):
+        for clock in model["clocks"]:
+            table = model[kind].get((pin, clock))
+            if table:
+                where = f"{kind[:-1]} {pin} at {clock}"
+                grid(table, clock_slews, second, where)
+                yield clock, table, where
+
     def pin_text(pin, indent):
         direction, capacitance = model["pins"][pin]
         pad = " " * indent
@@ -203,12 +211,7 @@ def write_liberty(model, output):
                 body += f"{pad}  }}\n"
         elif direction == "input":
             body += f"{pad}  capacitance : {capacitance:.4f};\n{pad}  max_transition : {data_slews[-1]:g};\n"
-            for clock in model["clocks"]:
-                table = model["inputs"].get((pin, clock))
-                if not table:
-                    continue
-                where = f"input {pin} against {clock}"
-                grid(table, clock_slews, data_slews, where)
+            for clock, table, where in clock_tables("inputs", pin, data_slews):
                 for timing_type, rise, fall in (("setup_rising", 0, 1), ("hold_rising", 2, 3)):
                     tables = [("rise_constraint", column(table, clock_slews, data_slews, rise, where, False)),
                               ("fall_constraint", column(table, clock_slews, data_slews, fall, where, False))]
@@ -217,12 +220,7 @@ def write_liberty(model, output):
                     body += timing_group(model["clocks"][clock], timing_type, tables, "constraint", indent + 2)
         else:
             body += f"{pad}  capacitance : 0;\n"
-            for clock in model["clocks"]:
-                table = model["outputs"].get((pin, clock))
-                if not table:
-                    continue
-                where = f"output {pin} from {clock}"
-                grid(table, clock_slews, loads, where)
+            for clock, table, where in clock_tables("outputs", pin, loads):
                 late = [column(table, clock_slews, loads, position, where, False) for position in (0, 1)]
                 early = [column(table, clock_slews, loads, position, where, False) for position in (2, 3)]
                 slews = [column(table, clock_slews, loads, position, where, False) for position in (4, 5, 6, 7)]
