@@ -112,7 +112,7 @@ signoff: signoff-pds_slice signoff-pds_seq layout-pds_top
 	$(MAKE) --no-print-directory drc-nested-pins
 
 .PHONY: layout-pds_top
-layout-pds_top: views-routed $(call results,pds_top)/6_final.gds
+layout-pds_top: views-routed views-pds_top $(call results,pds_top)/6_final.gds
 
 signoff-pds_slice: views-pds_slice $(call results,pds_slice)/6_final.gds
 signoff-pds_seq: views-pds_seq $(call results,pds_seq)/6_final.gds

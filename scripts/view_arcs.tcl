@@ -5,8 +5,9 @@
 
 set lib_path $::env(VIEW_LIB)
 set model_path $::env(VIEW_MODEL)
+set margins_path $::env(VIEW_MARGINS)
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "."}]
-set point [expr {[info exists ::env(GRID_POINT)] ? $::env(GRID_POINT) : 1}]
+set point [expr {[info exists ::env(GRID_POINT)] ? $::env(GRID_POINT) : 2}]
 set tolerance 0.01
 
 proc stop {reason} {
@@ -15,8 +16,27 @@ proc stop {reason} {
 }
 
 # MODEL
-foreach path [list $lib_path $model_path] {
+foreach path [list $lib_path $model_path $margins_path] {
   if {![file readable $path]} { stop "$path can't be read" }
+}
+
+# MARGINS
+# The writer adds each clock's setup margin to its setup checks, takes its early margin off its early
+# clock-to-output delays, and takes each input's arc margin off the early delays of its combinational arcs.
+set margins {}
+set channel [open $margins_path]
+foreach line [split [read $channel] \n] {
+  set words [regexp -all -inline {\S+} $line]
+  if {![llength $words] || [string match #* [lindex $words 0]]} continue
+  if {[llength $words] != 3 || [lindex $words 0] ni {setup early arc} || ![string is double -strict [lindex $words 2]]} {
+    stop "$margins_path: unreadable line '$line'"
+  }
+  dict set margins [lindex $words 0] [lindex $words 1] [lindex $words 2]
+}
+close $channel
+proc margin {kind name} {
+  if {![dict exists $::margins $kind $name]} { stop "no margin for $kind $name in $::margins_path" }
+  dict get $::margins $kind $name
 }
 set channel [open $model_path]
 set pins {}
@@ -93,9 +113,11 @@ proc expect {what measured wanted} {
 
 # A port's four slacks against the model's figures: the period less the setup slack, then the hold slack
 # times sign, as flow/common/views_model.tcl counts them.
-proc expect_edges {pin period sign labels wanted} {
+proc expect_edges {pin period sign labels wanted setup_margin early_margin} {
   set port [get_ports $pin]
-  foreach label $labels property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} figure $wanted {
+  set shifts [list $setup_margin $setup_margin [expr {-$early_margin}] [expr {-$early_margin}]]
+  foreach label $labels property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} figure $wanted shift $shifts {
+    if {$figure ne "-"} { set figure [expr {$figure + $shift}] }
     set slack [get_property $port $property]
     if {[string is double -strict $slack] && abs($slack) < 1e20} {
       set slack [expr {[string match slack_max* $property] ? $period - $slack : $sign * $slack}]
@@ -134,7 +156,7 @@ dict for {clock source} $clocks {
   foreach row $rows {
     lassign $row kind pin row_clock row_clock_slew row_data_slew
     if {$kind ne "input" || $row_clock ne $clock || $row_clock_slew != $clock_slew || $row_data_slew != $data_slew} continue
-    expect_edges $pin $period -1 {setup_rise setup_fall hold_rise hold_fall} [lrange $row 5 8]
+    expect_edges $pin $period -1 {setup_rise setup_fall hold_rise hold_fall} [lrange $row 5 8] [margin setup $clock] 0
   }
   unset_input_delay -clock $clock $data_inputs
 
@@ -143,7 +165,7 @@ dict for {clock source} $clocks {
   foreach row $rows {
     lassign $row kind pin row_clock row_clock_slew row_load
     if {$kind ne "output" || $row_clock ne $clock || $row_clock_slew != $clock_slew || $row_load != $load} continue
-    expect_edges $pin $period 1 {late_rise late_fall early_rise early_fall} [lrange $row 5 8]
+    expect_edges $pin $period 1 {late_rise late_fall early_rise early_fall} [lrange $row 5 8] 0 [margin early $clock]
   }
   unset_output_delay -clock $clock [all_outputs]
 }
@@ -173,7 +195,7 @@ foreach row $rows {
     expect "$from to $to $edge late" $late [tcl::mathfunc::max {*}$late_wanted]
     set early_path [find_timing_paths -from [get_ports $from] $to_edge [get_ports $to] -path_delay min]
     set early [expr {$early_path eq "" ? "" : [sta::time_sta_ui [$early_path slack]]}]
-    expect "$from to $to $edge early" $early [tcl::mathfunc::min {*}$early_wanted]
+    expect "$from to $to $edge early" $early [expr {[tcl::mathfunc::min {*}$early_wanted] - [margin arc $from]}]
   }
 }
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import os
 import re
 import sys
@@ -7,6 +8,7 @@ from collections import defaultdict
 
 NOMINAL = {"ss": (0.63, 100.0), "tt": (0.70, 25.0), "ff": (0.77, 0.0)}
 EDGES = ("rr", "rf", "fr", "ff")
+REFERENCE_SLEW = 20.0
 
 
 class ModelError(Exception):
@@ -26,7 +28,7 @@ def number(text, where):
 
 
 def read_model(path):
-    model = {"pins": {}, "clocks": {}, "inputs": defaultdict(dict), "outputs": defaultdict(dict),
+    model = {"pins": {}, "pin_only": {}, "clocks": {}, "inputs": defaultdict(dict), "outputs": defaultdict(dict),
              "arcs": defaultdict(dict), "tree": defaultdict(dict)}
     ended = False
     with open(path) as lines:
@@ -48,8 +50,9 @@ def read_model(path):
                 model[kind] = [number(word, where) for word in words[1:]]
                 if len(model[kind]) < 2 or sorted(model[kind]) != model[kind] or None in model[kind]:
                     raise ModelError(f"{where}: {kind} must rise, with two values at least")
-            elif kind == "pin" and len(words) == 4:
+            elif kind == "pin" and len(words) == 5:
                 model["pins"][words[1]] = (words[2], number(words[3], where))
+                model["pin_only"][words[1]] = number(words[4], where)
             elif kind == "clock" and len(words) == 4:
                 model["clocks"][words[1]] = words[2]
             elif kind == "input" and len(words) == 9:
@@ -75,6 +78,53 @@ def read_model(path):
     if not model["clocks"]:
         raise ModelError(f"{path}: no clock")
     return model
+
+
+# cell_rise and cell_fall of a buffer, as (slews, loads, values) each, from LIBERTY:CELL.
+def driver_table(spec):
+    path, cell = spec.rsplit(":", 1)
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as library:
+        text = library.read()
+    start = text.find(f"cell ({cell})")
+    if start < 0:
+        raise ModelError(f"{cell} is not in {path}")
+    tables = {}
+    for name in ("cell_rise", "cell_fall"):
+        match = re.compile(name + r'\s*\([^)]*\)\s*\{\s*index_1\s*\("([^"]*)"\);\s*index_2\s*\("([^"]*)"\);'
+                           r'\s*values\s*\(([^;]*)\);').search(text, start)
+        if not match:
+            raise ModelError(f"no {name} table for {cell} in {path}")
+        slews = [float(value) for value in match.group(1).split(",")]
+        loads = [float(value) for value in match.group(2).split(",")]
+        rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', match.group(3))]
+        if len(rows) != len(slews) or any(len(row) != len(loads) for row in rows):
+            raise ModelError(f"{name} of {cell} in {path} does not match its indices")
+        tables[name] = (slews, loads, rows)
+    return tables
+
+
+def lookup(table, slew, load):
+    slews, loads, rows = table
+
+    def bracket(points, value):
+        upper = next((index for index, point in enumerate(points) if point >= value), len(points) - 1)
+        upper = min(max(upper, 1), len(points) - 1)
+        lower = upper - 1
+        return lower, upper, (value - points[lower]) / (points[upper] - points[lower])
+
+    row_low, row_high, row_part = bracket(slews, slew)
+    column_low, column_high, column_part = bracket(loads, load)
+    near = rows[row_low][column_low] + column_part * (rows[row_low][column_high] - rows[row_low][column_low])
+    far = rows[row_high][column_low] + column_part * (rows[row_high][column_high] - rows[row_high][column_low])
+    return near + row_part * (far - near)
+
+
+# The most by which a pin's lumped capacitance puts the driver's edge late against the net it stands for:
+# the driver's delay into the net's whole capacitance less its delay into the pins' alone.
+def shielding(driver, total, pins):
+    return max(lookup(driver[name], REFERENCE_SLEW, total) - lookup(driver[name], REFERENCE_SLEW, pins)
+               for name in ("cell_rise", "cell_fall"))
 
 
 def grid(table, first, second, where):
@@ -136,7 +186,11 @@ def late_and_early(related, timing_type, late, early, slews, template, indent, s
     return text
 
 
-def write_liberty(model, output):
+def shifted(table, amount):
+    return None if table is None else [[value + amount for value in row] for row in table]
+
+
+def write_liberty(model, output, margins):
     clock_slews, data_slews, loads = model["clock_slews"], model["data_slews"], model["loads"]
     voltage, temperature = NOMINAL[model["corner"]]
     name = f"{model['level']}_{model['corner']}"
@@ -212,9 +266,10 @@ def write_liberty(model, output):
         elif direction == "input":
             body += f"{pad}  capacitance : {capacitance:.4f};\n{pad}  max_transition : {data_slews[-1]:g};\n"
             for clock, table, where in clock_tables("inputs", pin, data_slews):
-                for timing_type, rise, fall in (("setup_rising", 0, 1), ("hold_rising", 2, 3)):
-                    tables = [("rise_constraint", column(table, clock_slews, data_slews, rise, where, False)),
-                              ("fall_constraint", column(table, clock_slews, data_slews, fall, where, False))]
+                for timing_type, rise, fall, margin in (("setup_rising", 0, 1, margins["setup"][clock]),
+                                                        ("hold_rising", 2, 3, 0.0)):
+                    tables = [("rise_constraint", shifted(column(table, clock_slews, data_slews, rise, where, False), margin)),
+                              ("fall_constraint", shifted(column(table, clock_slews, data_slews, fall, where, False), margin))]
                     if tables[0][1] is None and tables[1][1] is None:
                         continue
                     body += timing_group(model["clocks"][clock], timing_type, tables, "constraint", indent + 2)
@@ -225,6 +280,7 @@ def write_liberty(model, output):
                 early = [column(table, clock_slews, loads, position, where, False) for position in (2, 3)]
                 slews = [column(table, clock_slews, loads, position, where, False) for position in (4, 5, 6, 7)]
                 check_order(late, early, where)
+                early = [shifted(table, -margins["early"][clock]) for table in early]
                 body += late_and_early(model["clocks"][clock], "rising_edge", late, early, slews, "clock_load", indent + 2)
             for (source, target), table in sorted(model["arcs"].items()):
                 if target != pin:
@@ -246,6 +302,7 @@ def write_liberty(model, output):
                 late = [merge([edges[edge][0] for edge in rise], max), merge([edges[edge][0] for edge in fall], max)]
                 early = [merge([edges[edge][1] for edge in rise], min), merge([edges[edge][1] for edge in fall], min)]
                 check_order(late, early, where)
+                early = [shifted(table, -margins["arc"][source]) for table in early]
                 slews = [column(table, data_slews, loads, position, where) for position in (8, 9, 10, 11)]
                 body += late_and_early(source, "combinational", late, early, slews, "data_load", indent + 2, sense)
         return body + f"{pad}}}\n"
@@ -278,16 +335,39 @@ def main():
     parser = argparse.ArgumentParser(description="Liberty timing view of a level from its measured tables.")
     parser.add_argument("model", help="tables of flow/common/views_model.tcl")
     parser.add_argument("liberty", help="Liberty file to write")
+    parser.add_argument("--clock-driver", required=True, metavar="LIBERTY:CELL",
+                        help="the buffer assumed to drive each clock pin")
+    parser.add_argument("--data-driver", required=True, metavar="LIBERTY:CELL",
+                        help="the buffer assumed to drive each input with a combinational arc")
+    parser.add_argument("--margins", required=True, help="file to write the margins to, in ps")
     arguments = parser.parse_args()
     try:
         model = read_model(arguments.model)
+        clock_driver = driver_table(arguments.clock_driver)
+        data_driver = driver_table(arguments.data_driver)
+        # A clock pin's margin bounds the lumped capacitance's error on the clock edge, and goes on setup and
+        # on early launches. The early groups take it a second time as an allowance for the top's wire,
+        # whose resistance lets an output driver switch sooner than into the lumped load of the tables.
+        margins = {"setup": {}, "early": {}, "arc": {}}
+        for clock, port in model["clocks"].items():
+            margin = shielding(clock_driver, model["pins"][port][1], model["pin_only"][port])
+            margins["setup"][clock] = margin
+            margins["early"][clock] = 2 * margin
+        first = margins["setup"][next(iter(model["clocks"]))]
+        for source, _ in model["arcs"]:
+            margins["arc"][source] = first + shielding(data_driver, model["pins"][source][1], model["pin_only"][source])
         inputs = [pin for pin, (direction, _) in model["pins"].items() if direction == "input"]
         timed = {pin for pin, _ in model["inputs"]} | set(model["clocks"].values())
         driven = {pin for pin, _ in model["outputs"]} | {target for _, target in model["arcs"]}
         untimed_inputs = sorted(set(inputs) - timed)
         undriven = sorted(pin for pin, (direction, _) in model["pins"].items() if direction == "output" and pin not in driven)
         with open(arguments.liberty + ".part", "w") as output:
-            write_liberty(model, output)
+            write_liberty(model, output, margins)
+        with open(arguments.margins, "w") as output:
+            output.write("# Written by flow/common/views_liberty.py\n")
+            for kind in ("setup", "early", "arc"):
+                for name, margin in sorted(margins[kind].items()):
+                    output.write(f"{kind} {name} {margin:.4f}\n")
     except (OSError, ModelError) as error:
         print(f"VIEW LIBERTY FAIL: {error}")
         return 1
@@ -297,6 +377,8 @@ def main():
           f"{len(model['arcs'])} combinational arcs")
     print(f"inputs without a check: {len(untimed_inputs)} {' '.join(untimed_inputs[:8])}")
     print(f"outputs without an arc: {len(undriven)} {' '.join(undriven[:8])}")
+    print("margins: " + ", ".join(f"{kind} {name} {margin:.2f} ps" for kind in ("setup", "early", "arc")
+                                  for name, margin in sorted(margins[kind].items())))
     return 0
 
 

@@ -9,16 +9,23 @@ set table_path $handoff/${::level}_${view}_model.txt
 file delete $table_path
 
 # TABLE INDICES
-# Transitions in ps and loads in fF. The data transitions reach the 320 ps limit that the top holds at every
-# partition pin.
-set clock_slews {10 25 45 80}
-set data_slews {10 40 80 160 320}
-set loads {1 4 10 25 60}
+# Transitions in ps and loads in fF, dense where the top's pins lie, since a timer interpolates linearly
+# between points. The data transitions reach the 320 ps limit that the top holds at every partition pin.
+set clock_slews {10 20 30 40 55 80}
+set data_slews {5 10 20 30 45 65 90 130 200 320}
+set loads {1 2 4 7 11 16 23 33 47 65}
 
 # DESIGN
 ::read_corner $view
 read_db $::results/6_final.odb
 read_spef $handoff/${::level}_$view.spef
+
+# A load set after the first timing update is timed on the old parasitic reduction until the SPEF is read
+# again, so every change of load reads it again.
+proc output_load {load ports} {
+  set_load $load $ports
+  read_spef $::handoff/${::level}_$::view.spef
+}
 
 # CONSTRAINTS
 # The clocks, derates and case analysis of the functional SDC, and none of its port delays, drivers, loads,
@@ -55,15 +62,19 @@ foreach port [all_inputs] {
 }
 set outputs [all_outputs]
 
-# The capacitance of a port's net, wire and pins, and its number of loads.
+# The capacitance of a port's net, wire and pins, that of its pins alone, and its number of loads.
 proc port_net {port} {
   set name [get_full_name $port]
   with_output_to_variable report [list report_net -digits 4 $name]
-  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> least most] ||
-      ![regexp {Number of loads: (\d+)} $report -> count]} {
-    error "no capacitance or load count for $name"
+  set figures {}
+  foreach label {Total Pin} {
+    if {![regexp "$label capacitance: (\[0-9.\]+)(?:-(\[0-9.\]+))?" $report -> least most]} {
+      error "no $label capacitance for $name"
+    }
+    lappend figures [expr {$most eq "" ? $least : $most}]
   }
-  return [list [expr {$most eq "" ? $least : $most}] $count]
+  if {![regexp {Number of loads: (\d+)} $report -> count]} { error "no load count for $name" }
+  return [list {*}$figures $count]
 }
 
 proc finite {value} {
@@ -100,15 +111,15 @@ puts $table "loads $loads"
 # An input that drives nothing keeps its pin and gets no check.
 set loaded {}
 foreach port [all_inputs] {
-  lassign [port_net $port] capacitance count
-  puts $table [format "pin %s input %.4f" [get_full_name $port] $capacitance]
+  lassign [port_net $port] capacitance pins count
+  puts $table [format "pin %s input %.4f %.4f" [get_full_name $port] $capacitance $pins]
   if {$count > 0 && $port in $data_inputs} { lappend loaded $port } elseif {$count == 0} {
     puts "input [get_full_name $port] drives nothing"
   }
 }
 set data_inputs $loaded
 foreach port $outputs {
-  puts $table "pin [get_full_name $port] output 0"
+  puts $table "pin [get_full_name $port] output 0 0"
 }
 foreach clock $clocks {
   puts $table [format "clock %s %s %.3f" [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]] \
@@ -156,8 +167,11 @@ foreach clock $clocks {
     if {$earliest ne ""} {
       puts $table [format "tree %s %s %.4f %.4f" $name $clock_slew $earliest $latest]
     }
-    foreach load $loads {
-      set_load $load $outputs
+  }
+  foreach load $loads {
+    output_load $load $outputs
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew $clock_port
       foreach port $outputs {
         set figures [edge_figures $port $period 1]
         if {![llength $figures]} continue
@@ -169,7 +183,7 @@ foreach clock $clocks {
       }
     }
   }
-  set_load 0 $outputs
+  output_load 0 $outputs
   set_input_transition [lindex $clock_slews 0] $clock_port
   unset_output_delay -clock $clock $outputs
 }
@@ -188,10 +202,10 @@ foreach port $data_inputs {
   }
 }
 puts "combinational arcs: [dict size $pairs]"
-foreach data_slew $data_slews {
-  set_input_transition $data_slew $data_inputs
-  foreach load $loads {
-    set_load $load $outputs
+foreach load $loads {
+  output_load $load $outputs
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $data_inputs
     foreach pair [dict keys $pairs] {
       lassign $pair from to
       set row [list arc $from $to $data_slew $load]

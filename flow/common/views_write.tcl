@@ -54,4 +54,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Measured in a session of its own, because the port delays above can't be taken back, then written as
 # Liberty with a late and an early group for every arc.
 exec openroad -no_init -no_splash -threads [sta::thread_count] -exit flow/common/views_model.tcl >@ stdout 2>@ stderr
-exec python3 flow/common/views_liberty.py $handoff/${::level}_${view}_model.txt $views/${::level}_$view.lib >@ stdout 2>@ stderr
+# A pin's capacitance is lumped, so each clock pin's margin counts a BUFx12 driving it, as the top's trunk
+# does, and each input of a combinational arc a BUFx2, the top's port driver.
+set buffers $::platform/lib/NLDM/asap7sc7p5t_INVBUF_%s_[string toupper $view]_nldm_220122.lib.gz
+exec python3 flow/common/views_liberty.py $handoff/${::level}_${view}_model.txt $views/${::level}_$view.lib \
+  --clock-driver [format $buffers LVT]:BUFx12_ASAP7_75t_L --data-driver [format $buffers RVT]:BUFx2_ASAP7_75t_R \
+  --margins $handoff/${::level}_${view}_margins.txt >@ stdout 2>@ stderr
