@@ -88,7 +88,7 @@ $(WORK)/pds_top/eco/5_3_fillcell.spef: $(top_results)/5_3_fillcell.odb $(call st
 # The top's port registers are set again on the routed tree (flow/pds_top/port_skew_eco.tcl), 30 ps from the
 # mean at most, in steps of one BUFx2 (about 17 ps at SS).
 $(top_results)/5_4_eco.odb: $(WORK)/pds_top/eco/5_3_fillcell.spef \
-		$(call stamps,flow/common/route_eco.tcl flow/common/clock_orphans.tcl flow/pds_top/port_skew_eco.tcl) $(top_view_inputs)
+		$(call stamps,flow/common/route_eco.tcl flow/common/clock_orphans.tcl flow/pds_top/port_skew_eco.tcl flow/pds_top/eco_access.tcl) $(top_view_inputs)
 	$(call logged,$(WORK)/pds_top/eco/eco.log,LEVEL=pds_top \
 		VIEWS_SLOW='views/thermal_sensor_ss.lib $(foreach p,$(PARTITIONS),$(top_views)/$(p)_ss.lib)' \
 		VIEWS_FAST='views/thermal_sensor_ff.lib $(foreach p,$(PARTITIONS),$(top_views)/$(p)_ff.lib)' \
