@@ -86,5 +86,5 @@ dict for {name clock_pin} $port_registers {
 utl::info FLW 973 [format "%d port registers, slow-corner offsets %.1f to %.1f ps from the mean %.1f ps before the step; %d delay buffers" \
   [dict size $port_registers] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $delayed]
 
-# The nets beside the changed cells are routed again as well (flow/pds_top/eco_access.tcl).
+# The router runs again where it stops on a pin without an access point (flow/pds_top/eco_access.tcl).
 source flow/pds_top/eco_access.tcl
