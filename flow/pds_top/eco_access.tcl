@@ -2,8 +2,27 @@
 # With the old wires standing, the router can find no access point on a pin that the repair never touched
 # and stop (DRT-1231, u_pkt.skid_data[3]/SE on the first release 1.2 run), or end with violations against
 # wires that it keeps (6 markers between a port-register delay buffer's net and a tree net on the second).
-# The nets around such a pin, or the nets of every marker, then lose their wires, keeping their guides, and
-# the router runs again, up to four times.
+# The nets around such a pin, or the nets of every marker and of the cells around it, then lose their wires,
+# keeping their guides, and the router runs again, up to four times.
+# The signal and clock nets of every cell that overlaps an area, in database units.
+proc ::nets_in {block area} {
+  lassign $area left bottom right top
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
 rename ::detailed_route ::eco_detailed_route
 proc ::detailed_route {args} {
   set block [ord::get_db_block]
@@ -23,19 +42,8 @@ proc ::detailed_route {args} {
         error "$message: no cell $name"
       }
       set box [$inst getBBox]
-      foreach other [$block getInsts] {
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - $halo || [$near xMin] > [$box xMax] + $halo ||
-            [$near yMax] < [$box yMin] - $halo || [$near yMin] > [$box yMax] + $halo} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
+      set nets [nets_in $block [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]]
       set reason "stopped on $name/$pin without an access point"
     } else {
       set counts [regexp -all -inline {Number of violations = (\d+)} $log]
@@ -45,15 +53,25 @@ proc ::detailed_route {args} {
       if {[lindex $counts end] == 0} {
         return
       }
+      # The markers' own nets, and those of every cell within a micron a round of each marker.
       set channel [open $markers]
-      foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      set text [read $channel]
+      close $channel
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
           error "no net $name in $markers"
         }
         dict set nets $name $net
       }
-      close $channel
+      set reach [expr {$halo * $attempt}]
+      foreach {match left bottom right top} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set box [list [expr {$left * $halo - $reach}] [expr {$bottom * $halo - $reach}] \
+          [expr {$right * $halo + $reach}] [expr {$top * $halo + $reach}]]
+        dict for {name net} [nets_in $block $box] {
+          dict set nets $name $net
+        }
+      }
       set reason "ended with [lindex $counts end] violations"
     }
     set count 0
