@@ -79,6 +79,9 @@ dict for {name clock_pin} $port_registers {
     $clock_pin connect $output
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+    # Two free sites either side, since a buffer legalized into a filler's narrow gap left the router six
+    # markers against its neighbours' pins that no reroute cleared.
+    set_placement_padding -instances [get_cells [$buffer getName]] -left 2 -right 2
     set net $output
   }
   utl::info FLW 972 [format "%s %.1f ps early at SS: %d delay buffers in front of its clock pin" $name $offset $count]
@@ -86,5 +89,6 @@ dict for {name clock_pin} $port_registers {
 utl::info FLW 973 [format "%d port registers, slow-corner offsets %.1f to %.1f ps from the mean %.1f ps before the step; %d delay buffers" \
   [dict size $port_registers] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $delayed]
 
-# The router runs again where it stops on a pin without an access point (flow/pds_top/eco_access.tcl).
+# The router runs again where it stops on a pin without an access point or ends with violations
+# (flow/pds_top/eco_access.tcl).
 source flow/pds_top/eco_access.tcl
