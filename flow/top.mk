@@ -85,15 +85,16 @@ $(WORK)/pds_top/eco/5_3_fillcell.spef: $(top_results)/5_3_fillcell.odb $(call st
 	mkdir -p $(WORK)/pds_top/eco
 	$(call logged,$(WORK)/pds_top/eco/extract.log,LEVEL=pds_top STAGE=5_3_fillcell $(openroad) flow/common/route_extract.tcl)
 
-# The top's port registers are set again on the routed tree (flow/pds_top/port_skew_eco.tcl), 30 ps from the
-# mean at most, in steps of one BUFx2 (about 17 ps at SS).
+# The top's port registers are set again on the routed tree (flow/pds_top/port_skew_eco.tcl), 50 ps from the
+# mean at most, in steps of one BUFx2 (about 17 ps at SS). An aim of 30 ps put a delay buffer into a filler
+# gap beside u_wnet.seq_credit_slot[14] whose six router markers no reroute cleared.
 $(top_results)/5_4_eco.odb: $(WORK)/pds_top/eco/5_3_fillcell.spef \
 		$(call stamps,flow/common/route_eco.tcl flow/common/clock_orphans.tcl flow/pds_top/port_skew_eco.tcl flow/pds_top/eco_access.tcl) $(top_view_inputs)
 	$(call logged,$(WORK)/pds_top/eco/eco.log,LEVEL=pds_top \
 		VIEWS_SLOW='views/thermal_sensor_ss.lib $(foreach p,$(PARTITIONS),$(top_views)/$(p)_ss.lib)' \
 		VIEWS_FAST='views/thermal_sensor_ff.lib $(foreach p,$(PARTITIONS),$(top_views)/$(p)_ff.lib)' \
 		DONT_USE='$(DONT_USE_CELLS)' MAX_ROUTING_LAYER=M7 WORK=$(WORK) ECO_HOLD_TRIGGER=5 \
-		ECO_TCL=flow/pds_top/port_skew_eco.tcl PORT_ECO_AIM=30 PORT_ECO_STEP=17 \
+		ECO_TCL=flow/pds_top/port_skew_eco.tcl PORT_ECO_AIM=50 PORT_ECO_STEP=17 \
 		openroad -no_init -no_splash -threads $(THREADS_pds_top) -exit flow/common/route_eco.tcl)
 
 $(top_results)/5_route.odb: $(top_results)/5_4_eco.odb

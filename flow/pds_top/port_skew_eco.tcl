@@ -79,9 +79,6 @@ dict for {name clock_pin} $port_registers {
     $clock_pin connect $output
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    # Two free sites either side, since a buffer legalized into a filler's narrow gap left the router six
-    # markers against its neighbours' pins that no reroute cleared.
-    set_placement_padding -instances [get_cells [$buffer getName]] -left 2 -right 2
     set net $output
   }
   utl::info FLW 972 [format "%s %.1f ps early at SS: %d delay buffers in front of its clock pin" $name $offset $count]
