@@ -282,3 +282,70 @@ given the same treatment.
      - equivalence and gate-level simulation of the final netlist in
        signoff-22 and signoff-23; the memories' power against their
        bounds (the run record "Memory clock gating: the release run"); slice_gate_tb
+
+These came with the hand-off timing views of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A band of 10 ps either way passes a view up to 10 ps optimistic, more
+       than the top's flat hold margin at FF (+4.2 ps on release 1.1), and a
+       view whose arcs carry the partition's own 10 ps hold uncertainty reads
+       it twice at the top.
+     - high
+     - The comparison passes a view at most 1 ps more optimistic and 10 ps
+       more pessimistic than flat timing. The views are measured with no
+       clock uncertainty, and the top adds its own.
+     - make view-compare (its self-test fails a slice view shifted 2 ps
+       optimistic)
+   * - V2
+     - One arc per output edge cannot hold both the early and the late delay.
+       A comparison of SS setup and FF hold alone never sees hold at SS
+       timed on late arcs.
+     - high
+     - A late and an early group for every output and combinational arc,
+       told apart by ``sdf_cond``. The comparison covers setup and hold at
+       SS, TT and FF in both modes.
+     - make view-arcs (the timer takes the late group for setup and the
+       early one for hold, at every output; fails on a view without
+       ``sdf_cond``); make view-compare
+   * - V3
+     - The views' clock-tree path values come from the earliest and the
+       latest register. A tree aligned on them would move the slices'
+       registers away from the top's, since the slice's latest port
+       register is 49.9 ps after its mean at SS.
+     - medium
+     - The top's tree aligns each partition's clock pin on that partition's
+       mean register arrival per corner, written beside its views
+       (insertion.txt), and reads the clock-tree path values nowhere.
+     - the partition clock report of the tree step (4_partition_clock.txt)
+       and flat timing at SS, TT and FF
+   * - V4
+     - The ``rst_n``-gated outputs (the slice's ``wn_credit``,
+       ``ex_rda_ready``, ``ex_rdb_ready``, ``ex_wb_ready`` and read valids,
+       and the sequencer's, such as ``pkt_ready`` and ``wn_valid``) are
+       combinational arcs, which a writer that starts from registers drops
+       without a word.
+     - high
+     - The view session finds every path from each input to the outputs and
+       measures it edge pair by edge pair (10 arcs in the slice, 5 in the
+       sequencer).
+     - make view-arcs; the partition_arc endpoints of make view-compare
+   * - V5
+     - pds_top's own views keep release 1.1's form, written over the
+       partition views without the top's derate on a clock trunk of about
+       250 ps at SS, and a comparison of them against flat timing counts
+       from the registers' mean, which differs between the two by up to
+       18 ps at FF.
+     - high
+     - pds_top's views are written by the same method from the top's own
+       timing with its 5% in, and compared with the flat top at its ports
+       against the clock pin in both sessions.
+     - the top_port endpoints of make view-compare; make view-arcs

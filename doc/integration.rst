@@ -8,10 +8,13 @@ clocks and supply, the sensor's measured supply drop and interface slack, and
 what the blocks around pds_top must do. What is seen at the ports is specified
 in the interface specification and is not repeated here.
 
-Every figure names the run that made it. The hand-off views, the IR drops and
-the power come from release 1.1: route-18 (pds_slice), route-19 (pds_seq) and
-route-21 (pds_top), with the sign-off runs signoff-22, signoff-23 and
-signoff-24 (the run record "Memory clock gating: the release run"). The other
+Every figure names the run that made it. The timing views come from release
+1.2: the partitions of route-18 and route-19 with the top of route-23 (the
+run record "Hand-off views: the release run"). The IR drops and the power come
+from release 1.1: route-18 (pds_slice), route-19 (pds_seq) and route-21
+(pds_top), with the sign-off runs signoff-22, signoff-23 and signoff-24 (the
+run record "Memory clock gating: the release run"), and were not read again
+on route-23. The other
 figures come from release 1.0's release run, route-11, route-12 and route-14
 with signoff-12, signoff-13 and signoff-15 (the run record "The release run"),
 and were not read again on release 1.1. The
@@ -24,8 +27,8 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views into build/handoff, one folder a level.
-The hand-off of release 1.1 was built from the databases of route-18,
-route-19 and route-21, after its release run.
+The hand-off of release 1.2 is built from the databases of route-18,
+route-19 and route-23, after its release run.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +41,8 @@ route-19 and route-21, after its release run.
      - abstract, with every routed layer blocked over a partition (M1 to M6),
        and the top's own shapes blocked with the M7 bands left open
    * - LEVEL_ss.lib, LEVEL_tt.lib, LEVEL_ff.lib
-     - timing models, each written alone in its corner from the functional
-       SDC without a driving cell on the ports
+     - timing views, each measured alone in its corner from the level's own
+       timing (Timing views, below)
    * - LEVEL.v
      - the final netlist
    * - LEVEL_ss.spef, LEVEL_tt.spef, LEVEL_ff.spef
@@ -171,13 +174,54 @@ Layers
        free windows, M8 and M9 over the whole outline
      - signals on M5 and M4, VDD and VSS on M9
 
+Timing views
+------------
+
+Every view is measured from the level's routed database and extracted
+parasitics, one corner a session, and written by our own writer (the plan's
+section "Hand-off timing views"). What the integrator needs to know:
+
+- The views hold the level's own 5% early and late derates, and 10% on its
+  SRAMs, in every table. An instance of pds_top, or of a partition, takes no
+  further cell derate: set its derate to 1.0, as constraints/pds_top_func.sdc
+  does for the partitions. Nets outside it take the chip's own.
+- No clock uncertainty is in the tables. The chip adds its own.
+- Inputs carry setup_rising and hold_rising against their clock over a clock
+  edge of 10 to 80 ps and a data edge of 5 to 320 ps. Each input pin has a
+  max_transition of 320 ps.
+- Outputs carry a late and an early rising_edge group over a clock edge of 10
+  to 80 ps and a load of 1 to 65 fF. The two differ in ``sdf_cond``
+  ("late", "early"). A timer that shares one model among groups of equal
+  pins, type and condition would read the late table for both, so keep that
+  attribute. OpenSTA takes the late group in the setup analysis and the early
+  one in the hold analysis (make view-arcs).
+- pds_top has no combinational arc from input to output. The partitions'
+  ``rst_n``-gated handshakes are combinational arcs in their views.
+- The clock pin margins assume a driver at least as strong as
+  BUFx12_ASAP7_75t_L on each clock pin. pds_top's margins are 0.61 ps on
+  ``clk`` and 3.31 ps on ``sensor_clk`` at SS.
+- Tied outputs (``axi_araddr[3:0]``, ``axi_arlen[7:4]``, ``axi_arid[3:2]``,
+  ``axi_arsize`` and ``axi_arburst``) have no arc, and ``axi_rlast`` has no
+  check, since nothing inside reads it.
+
+Every figure counts from the edge at the instance's clock pin. The mean
+arrival at pds_top's own registers, written beside its views, is 485.2 ps at
+SS, 354.8 ps at TT and 279.7 ps at FF (route-23). The chip times each of the four instances
+on the same view, with the clock at each instance's pin as its own tree
+delivers it, and with nothing inside the instance to balance against: its
+insertion is already in the tables. Where two cores exchange data, the
+chip's tree should bring their clock pins within the skew that its own
+budget allows.
+
 Clocks
 ------
 
-Each partition is timed from its clock pin, and its timing models carry its
-own tree's insertion delay. The top drives each partition's clock pin from a
-trunk of its own, early by that delay, so that registers on both sides of a
-boundary see the same edge. A user of the partition views must do the same.
+Each partition is timed from its clock pin, and its views carry its own
+tree's insertion delay in every figure. The top drives each partition's clock
+pin from a trunk of its own, early by that partition's mean register arrival,
+so that registers on both sides of a boundary see the same edge. A user of
+the partition views must do the same, and must not balance on the views'
+clock-tree path values, which come from the earliest and the latest register.
 
 .. list-table::
    :header-rows: 1
@@ -186,27 +230,20 @@ boundary see the same edge. A user of the partition views must do the same.
      - insertion SS (ps)
      - TT (ps)
      - FF (ps)
-   * - pds_slice (route-11)
-     - 236.2
-     - 178.4
-     - 145.6
-   * - pds_seq (route-12)
-     - 209.2
-     - 156.5
-     - 126.7
+   * - pds_slice (route-18)
+     - 243.8
+     - 184.1
+     - 150.3
+   * - pds_seq (route-19)
+     - 211.1
+     - 158.3
+     - 128.2
 
 These are the mean clock arrivals at the partitions' registers, extracted,
 with no driving cell on the clock port. Port budgets count from the same mean.
-In the top's final timing on route-14 the partitions' registers arrive -19.5
-to +5.4 ps from the top's own mean at SS, -0.4 to +8.1 ps at TT and +1.1 to
-+18.0 ps at FF. These rest on the partitions' timing views and are estimates.
-The views read up to 53.5 ps more setup slack than flat timing into the slices'
-write-network inputs and up to 23.5 ps more hold slack out of the partitions
-(the run record "Partition views against the flat run"). Their setup and hold
-values assume an ideal input edge, and each output has one table, the late
-path's, for setup and hold alike. A boundary path should therefore be judged
-flat. A hold check out of a partition read from these views needs 23.5 ps of
-margin, or 10.8 ps with an early derate of 0.90 on the partitions' cells.
+The views agree with flat timing within -10 to +1 ps at every boundary
+endpoint (the run record "Partition views against the flat run"), so a
+boundary path can be judged on them.
 
 ``clk`` and ``sensor_clk`` are asynchronous. Only the sensor interface crosses
 between them, by request and acknowledge handshakes through two-stage

@@ -548,6 +548,31 @@ release 1.0's commit rebuilt on this machine, and of release 1.1):
      - 2,327
      - 2,405
 
+The repair at global route then added 1,509 hold buffers to the slice
+against 486 in release 1.0. The run record "Slice hold repair at global
+route, release 1.0 against 1.1" traces them to the global route of one clock
+net, which detours round the macro row's east end, and to port delays that
+still count from the tree step's reference register. The partitions are not
+changed for it in release 1.2.
+
+The gates are checked at the macros' pins. A gate that opens wider than its
+condition leaves every register and output unchanged, so no bench that sees
+only the ports can tell it from a correct one. tests/slice_gate_tb.sv checks
+each macro's clock edges per transfer, and sign-off runs it as an extra
+bench, which counts in every run but not at a release. The release counts
+the slice's own bench, the top's pds_tb, which sign-off does not allow to
+bind into the slice or name a path inside it. By that bench alone the slice
+catches 25 of its 30 drawn mutants (83.3% against the release bar of 85%).
+Two of the five survivors open a bank or the shared gate wider than its
+condition. Sign-off sets such a change aside for macros with a kit RAM's pin
+names (fakeram, OpenRAM, IHP) but not for the ASAP7 kit's fakeregfile, so the
+item stands as a tool row in tb/pending, with slice_gate_tb as its stand-in.
+With those two set aside the bench would catch 25 of 28 (89.3%). A third
+survivor changes ``wn_credit_slot`` while ``wn_credit`` is low, which the
+sequencer ignores. The other two (the port B read against writeback slot 1,
+and lane 0 of a queued word's mask) were not caught by 48 runs of six tests
+with seeds 1 to 8, and tb/ is locked.
+
 Timing budgets
 --------------
 
@@ -597,6 +622,138 @@ figures, as external delays in ps (functional, shift):
 
 The partitions' sign-off configurations (signoff/pds_slice.toml and
 signoff/pds_seq.toml) hold their constraints to these figures.
+
+Hand-off timing views
+~~~~~~~~~~~~~~~~~~~~~
+
+The top is timed and signed off on the partitions' Liberty views, and the
+chip times each shader core on pds_top's own view, so a view must never read
+more slack than the layout has. We write every view from the level's own
+timing rather than with write_timing_model, which takes one input edge, one
+table per output and no derate. Each corner is measured in a session of its
+own on the routed database with its extracted parasitics
+(flow/common/views_model.tcl), and the tables are then written as Liberty
+(flow/common/views_liberty.py).
+
+The measuring session reads the clocks, derates and case analysis of the
+level's functional SDC and none of its port delays, drivers, loads,
+uncertainty or crossing bounds, since the reading level adds its own.
+``scan_en`` is left free, so one view serves both modes. Every figure counts
+from the edge at the level's clock pin with its own tree propagated, and
+holds the level's 5% early and late derates (10% on the SRAMs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - tables
+     - how each is measured
+   * - input
+     - setup_rising and hold_rising against its clock, over the clock's
+       transition (10 to 80 ps, 6 points) and the input's (5 to 320 ps,
+       10 points, up to the limit that the top holds at every partition pin)
+     - input delay 0 at the clock port and no output delay, so the worst
+       slack through the port is that of its register and macro checks;
+       setup is the period less the setup slack, hold the hold slack negated
+   * - output
+     - two rising_edge groups, late and early, each with its delay and
+       transition, over the clock's transition and a load of 1 to 65 fF
+       (10 points)
+     - output delay 0 and no input delay, so only register launches reach
+       the port; late is the period less the setup slack, early the hold
+       slack
+   * - input to output
+     - two combinational groups, late and early, over the input's transition
+       and the load, positive or negative unate where only those edge pairs
+       pass
+     - every path from each input to the outputs, measured edge pair by edge
+       pair
+   * - clock
+     - min_clock_tree_path and max_clock_tree_path from the earliest and the
+       latest register, over the clock's transition
+     - arrival at every register's clock pin
+
+The points lie densest where the top's pins are, since a timer interpolates
+linearly between them. The first views, with five points a table, read
+setup into the slices up to 3 ps optimistic from the curvature alone. A load
+set after the first timing update is timed on the old parasitic reduction
+until the SPEF is read again, so the session reads it again after every
+change of load. Without that, pds_top's ``launch_data[18]`` read the same
+delay at 1 fF and at 10 fF, and 36 ps short at 10 fF.
+
+An input's capacitance is its net's extracted wire and pin capacitance, and
+an output's is 0, since its net inside the level is in the tables. The late
+and the early group of an arc differ only in ``sdf_cond`` ("late", "early"),
+which no timer evaluates. OpenSTA shares one model among timing groups that
+match in pins, type and condition, and with that attribute left out both
+groups read the late table. With two groups the timer takes the larger delay
+in the setup analysis and the smaller in the hold analysis, as it does for
+conditional arcs. The combinational groups carry the partitions'
+``rst_n``-gated handshakes (10 arcs in the slice, such as ``rst_n`` to
+``wn_credit[0]``, and 5 in the sequencer), which a writer that starts only
+from registers would drop without a word. An input that drives nothing
+(the sequencer's ``axi_rlast``) keeps its pin and gets no check, and the
+sequencer's 15 tied request bits get no arc, as the top's SDC holds them by
+case analysis.
+
+The top sets the derate of the partition instances to 1.0 in both modes and
+keeps 5% on its own cells and nets, since the views already hold the
+partitions' own (the reason stands in the SDC and as ``depth_derates`` in
+signoff/pds_top.toml). The top's tree still aligns each partition's clock
+pin on that partition's mean register arrival per corner, which the view
+session writes beside the view. The clock-tree path values serve only stages
+with ideal clocks: the slice's latest port register is about 50 ps after its
+mean at SS, so a tree aligned on them would move the slices' registers away
+from the top's.
+
+A lumped capacitance makes the driver outside slower than the RC net that it
+stands for, whose resistance shields part of the wire. On a clock pin that
+puts the level's whole clock late. On the slice at SS it read setup into the
+slices 2 ps optimistic, and with the pins' capacitance alone 4.4 ps
+pessimistic. The writer therefore takes a margin for each clock pin, the
+delay of a BUFx12_ASAP7_75t_L (the top's partition-pin driver) into the
+net's whole capacitance less its delay into the pins' alone, at a 20 ps
+input edge. The margin bounds the error, since the real effective
+capacitance lies between the two. It is added to every setup check against
+that clock and taken off every early clock-to-output delay. The early delays
+take it a second time, as an allowance for the top's own wire, which lets a
+partition's output buffer switch sooner than into the lumped loads of the
+tables (3.8 ps on the slice's ``rst_n`` to ``wn_credit[4]`` at SS, 6.7 ps on
+a sequencer ``wn_data`` output). That allowance rests on the view comparison,
+not on a bound. An input with a combinational arc takes the clock margin and
+a BUFx2_ASAP7_75t_R's margin into its own net off its early arcs. Each
+view's margins are written beside it (LEVEL_CORNER_margins.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock pin margin SS / TT / FF (ps)
+   * - pds_slice
+     - 3.85 / 2.62 / 1.85
+   * - pds_seq
+     - 4.82 / 3.28 / 2.32
+   * - pds_top
+     - clk 0.61 / 0.41 / 0.29, sensor_clk 3.31 / 2.25 / 1.59
+
+pds_top's own views are written by the same two sessions from the top's own
+timing, with the partitions read through their new views and the top's 5%
+on its own cells and nets. They count from pds_top's clock pins, as the
+chip sees them.
+
+Three checks hold the views:
+
+* ``make view-arcs`` times each view alone in a wrapper at an inner point of
+  its grid and requires every setup, hold, late and early figure to equal
+  its measurement, with the margins, within 0.01 ps. It failed, as it must,
+  on the slice's view with the ``sdf_cond`` lines taken out (582 figures
+  off) and on a model table with one figure moved by 2 ps.
+* ``make views-liberty-selftest`` feeds the writer four bad copies of the
+  slice's tables (cut short, a word for a number, a grid point missing, an
+  early delay above the late one), each of which fails for its own reason.
+* ``make view-compare`` compares the top timed on the views with the flat
+  top at every boundary endpoint (run record "Partition views against the
+  flat run").
 
 Scan
 ----

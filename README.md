@@ -71,51 +71,46 @@ on extracted parasitics. Release
 
 ## Status
 
-Release 1.1 is built and recorded; its commit and tag are in the section
-Releases. Every memory's clock now runs only in cycles in which one of its ports
-may be enabled, and every memory's power is within the bound that the baseline
-set for it (the run records "Memory clock gating: the baseline" and "Memory
-clock gating: the release run").
+Release 1.2 is built and recorded; its commit is in the section Releases. It
+changes no RTL and no partition layout. The partitions' timing views, and
+pds_top's own, are now measured from each level's own timing with a late and
+an early group for every arc, and the top was laid out again on them. They
+agree with flat timing at every boundary endpoint, in both modes, at SS, TT
+and FF, within the band of -10 to +1 ps (the run record "Partition views
+against the flat run").
 
 Closed, each with its run:
 
-- The specification, the design review (with rows G1 to G4 on the gating), the
-  reference model and its cases, the protocol model, the RTL and the testbench
-  (every run passes at every level, with the locked bench unchanged).
-- Memory clock gating: one gate for both clock pins of each register file, the
-  gates sized up in the flow and tapped onto the register tree at the
-  macros' planned arrival, the gate enables checked against the conditions
-  (make memory-duty, make memory-duty-selftest), the gate edges checked by
-  the extra bench slice_gate_tb, and the gates' timing reported at global
-  route (make macro-gates-pds_slice, make macro-gates-pds_seq).
-- Setup margin at the slice and the sequencer at least as large as in 1.0
-  (+32.2 and +20.1 ps against +25.5 and +16.9 ps).
-- Hold repair volume at the tree (2,883 and 2,405 buffers, against 2,909 and
-  2,327 in 1.0; the plan, section Memory clock gating).
-- The top's port registers after routing: a step in the top's repair after
-  routing sets them again on the extracted tree (flow/pds_top/port_skew_eco.tcl).
-- Partition IR, top IR and the sensor's pins; clock-pin slew and port-register
-  skew at every level; flat timing at SS and FF, func and shift.
-- The hand-off views: `make handoff` builds them from the built layouts, and
-  every view written a second time from the same databases is identical to the
-  first (`make views-rebuilt`, 39 files).
+- The specification, the design review (with rows G1 to G4 on the gating and
+  V1 to V5 on the views), the reference model and its cases, the protocol
+  model, the RTL and the testbench (every run passes at every level, with the
+  locked bench unchanged).
+- Hand-off views: per-input setup and hold over clock and data edge, late and
+  early groups per output and combinational arc, the levels' own derates, no
+  uncertainty, and margins for their lumped pin capacitance (the plan, section
+  Hand-off timing views). `make view-arcs` shows every figure of every view
+  read back as measured, the late group in the setup analysis and the early
+  one in the hold analysis. `make view-compare` passed on release 1.1's top with these views (-7.59 to +0.87 ps over 38,724 endpoints); its run on route-23 is in the run record "Partition views against the flat run".
+- The top timed on the new views, with no second derate on the partitions'
+  instances (SDC and `depth_derates`): route-23, with flat timing clean at SS, TT and FF (func setup +20.1 ps at SS, hold +4.2 ps at FF).
+- Memory clock gating, partition IR, top IR and the sensor's pins, clock-pin
+  slew and port-register skew at every level, as in release 1.1.
+- Flat timing at SS, TT and FF in both modes (`make flat-timing`, `make
+  flat-timing-typical`), and the known risks' figures (`make risk-figures`),
+  within `make checks`.
+- The slice's hold repair at global route (1,509 buffers against 486 in 1.0)
+  is traced: the run record "Slice hold repair at global route, release 1.0
+  against 1.1". The partitions are not changed for it in this release.
 
 Open:
 
-- pds_top drc rule M4.W.3, a 'tool:' row in tb/pending, as above. The
-  partitions' relayout moved the markers from 331 to 357, all on nested SRAM
-  pins (`make drc-nested-pins` on signoff-24), with the same command (1.6d).
-- `make view-compare` fails on release 1.0's databases (the run record
-  "Partition views against the flat run") and was not run on release 1.1.
-- `signoff run --release` was not run on release 1.1. The slice's mutant
-  score by the top's bench alone is 83.3%, under the release bar of 85%: the
-  gate mutants are caught only by the extra bench, which the release bars do
-  not count.
-- Flat timing at TT (`make flat-timing-typical`) was not run on release 1.1.
-  `make risk-figures` ran within make checks, and the plan's section Known
-  risks in the layout still quotes release 1.0's figures.
-- At global route the slice's hold repair put in 1,509 buffers (486 in 1.0),
-  so the slice has 19,097 cells against 18,201. The cause is not traced.
+- pds_top drc rule M4.W.3, a 'tool:' row in tb/pending, as above.
+- `signoff run --release` at pds_slice fails on the mutant bar, a 'tool:' row
+  in tb/pending: by the top's bench alone the slice catches 25 of 30 mutants
+  (83.3%, 85 needed). Two survivors only widen a register file's gate enable,
+  which sign-off sets aside for a kit RAM's pin names but not for the ASAP7
+  kit's fakeregfile; the extra bench tests/slice_gate_tb.sv catches both and
+  stands in. On the release run `signoff run --release` gave PASS at pds_seq and FAIL at pds_slice on this item alone.
 - The sensor's power is counted twice in the top's IR and power figures (its
   Liberty's 1.4 mW and the 1.4 mW of the specification's macro figure), so
   they are on the safe side by 1.4 mW.
@@ -129,11 +124,15 @@ release run built.
 |---|---|---|---|
 | 1.0 | e0b3755 (tag v1.0) | f7f4f69, the run record "The final run" | setup +25.5 / +16.9 / +44.7 ps, hold +5.3 / +4.5 / +4.0 ps, power 65.98 / 15.07 / 284.6 mW (slice / sequencer / top), top IR 1.31% VDD; signoff-16, -17, -18 |
 | 1.1 | ca8c457, with the top's port-register step of d5f8f23 (tag v1.1 on the commit that records the run) | the run record "Memory clock gating: the release run" | setup +32.2 / +20.1 / +27.2 ps, hold +4.2 / +8.4 / +5.8 ps, power 27.69 / 11.85 / 128.2 mW, top IR 0.607% VDD; signoff-22, -23, -24 |
+| 1.2 | 44841c5 | the run record "Hand-off views: the release run" | partitions as in 1.1 (signoff-25, -26 PASS); top route-23, flat timing clean at SS, TT and FF |
 
-Release 1.0 stays buildable from its commit: check out e0b3755 in a clone of
-its own, link its build/ to an empty folder of its own, and run `make -j 3
-signoff`. Its tree stage was rebuilt so on this machine for release 1.1's
-baseline, and gave 1.0's hold buffer counts to the buffer.
+Each release stays buildable from its commit: check out e0b3755 (1.0),
+8fa819e (1.1) or the 1.2 commit above in a clone of its own, link its build/
+to an empty folder of its own, and run `make -j 3 signoff`. Release 1.0's
+tree stage was rebuilt so on this machine for release 1.1's baseline and gave
+its hold buffer counts to the buffer, and release 1.1 was confirmed so in one
+uninterrupted run (confirm-1). Release 1.2's partitions are release 1.1's,
+built again from their commit's unchanged inputs.
 
 ## Layout of the repository
 
