@@ -730,6 +730,56 @@ The records below the table give the cause and the fix for each step.
      - 357 (M4.W.3, listed)
      - as signoff-22, -23, -24
      - 8fa819e; the same verdicts; runs/signoff.csv unchanged by --record
+   * - route-22
+     - pds_top
+     - release 1.2, on the new views, from synthesis; repair after routing failed: DRT-1231 on u_pkt.skid_data[3]/SE, then 6 markers round a port-register delay buffer that no reroute cleared
+     - +16.8 at global route
+     - 0
+     - +14.0 fast at global route
+     - 0
+     - 0 (router), 6 after the repair
+     - 7,203 cells at global route
+     - 25225d4 to 5f63b49
+   * - route-23
+     - pds_top
+     - route-22 from its repair after routing, port registers aimed at 50 ps: 1 delay buffer, 38 hold buffers, one router stop answered by rerouting 75 nets
+     - +66.4
+     - 0
+     - +4.9 fast
+     - 0
+     - 0
+     - 7,242 cells
+     - 44841c5
+   * - signoff-25
+     - pds_slice
+     - full sign-off run of route-18, views of release 1.2
+     - +32.2
+     - 0
+     - +4.2 fast
+     - 0
+     - 0
+     - 19,097 cells
+     - 44841c5; SIGNOFF PASS, figures equal to signoff-22; release bars FAIL on mutants alone (83.3%, tool row)
+   * - signoff-26
+     - pds_seq
+     - full sign-off run of route-19, views of release 1.2
+     - +20.1
+     - 0
+     - +8.4 fast
+     - 0
+     - 0
+     - 25,676 cells
+     - 44841c5; SIGNOFF PASS, figures equal to signoff-23; release bars PASS
+   * - signoff-27
+     - pds_top
+     - full sign-off run of route-23 on the new views
+     - +66.4
+     - 0
+     - +4.9 fast
+     - 0
+     - 331 (M4.W.3, listed)
+     - 7,242 cells
+     - 44841c5; SIGNOFF OPEN on the tool row alone; power 128.1 mW, IR 0.606%, port skew 46.9 ps
 
 Figures from the bench (``signoff run signoff/pds_top.toml --only
 lock,design,bench``, commit 03be699): load_cycles 70, fabric_stall_cycles 0,
@@ -757,6 +807,10 @@ Records
   four-state reset simulation.
 * Layout checks on the final databases: SLVT, utilization, channels, outline,
   sensor, M7, port registers and the sensor's supply.
+* Hand-off views: the release run: release 1.2's views, the top laid out on
+  them, and its failed repairs after routing.
+* Slice hold repair at global route, release 1.0 against 1.1: the clock net
+  that detoured round the macro row.
 * Hold repair at the clock tree: where the partitions' hold buffers came from,
   and the chains ordered by clock net.
 * The top's power grid: where the top's drop lay and the grid built around the

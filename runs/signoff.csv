@@ -35,16 +35,16 @@ pds_top,bench_fabric_stall_cycles,0
 pds_top,bench_load_cycles,70
 pds_top,bench_operand_latency_cycles,3
 pds_top,bench_write_latency_cycles,7
-pds_top,cell_area_um2,865.498
+pds_top,cell_area_um2,909.734
 pds_top,core_area_um2,98326.3
 pds_top,die_area_um2,99832.5
 pds_top,excepted_endpoints,324
 pds_top,exceptions,18
-pds_top,hold_slack_ns,0.005822
+pds_top,hold_slack_ns,0.004927
 pds_top,max_delays_ns,11.111
 pds_top,period_ns,1.111
-pds_top,power_mw,128.205
-pds_top,setup_slack_ns,0.027164
+pds_top,power_mw,128.079
+pds_top,setup_slack_ns,0.06637
 pds_top,synth_cells,2920
 pds_top,timed_endpoints,9490
-pds_top,wire_length_um,119996
+pds_top,wire_length_um,118314

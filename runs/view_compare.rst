@@ -143,6 +143,47 @@ clock margin a second time for it.
 The release run
 ---------------
 
-The comparison on the release run's layouts (route-18, route-19 and the top's
-route-23) runs within ``make checks`` (the run record "Hand-off views: the
-release run").
+On the release run's layouts (route-18, route-19 and the top's route-23, laid
+out on the new views), within ``make checks``::
+
+    VIEW COMPARE: 38724 endpoints compared, differences from -8.62 ps at func slow hold axi_rready to +1.25 ps at shift fast setup u_wnet.half_credit_slot[37]$_DFF_P_/D: FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, corner, check
+     - lowest (ps)
+     - highest (ps)
+     - outside the band
+   * - slow setup
+     - -6.11
+     - +0.19
+     - 0
+   * - slow hold
+     - -8.62
+     - +0.12
+     - 0
+   * - typical setup
+     - -4.56
+     - +0.13
+     - 0
+   * - typical hold
+     - -6.62
+     - +0.00
+     - 0
+   * - fast setup
+     - -3.34
+     - +1.25
+     - 1
+   * - fast hold
+     - -5.33
+     - +0.13
+     - 0
+
+The shift mode gives the same rows. One endpoint in each mode lies outside:
+``u_wnet.half_credit_slot[37]/D``, setup at FF from
+``u_slice3/wn_credit_slot[7]``, where the view reads 888.00 ps against 886.75
+ps flat. It is 0.25 ps past the 1 ps allowed, on a path with 888 ps of slack,
+and optimistic. We did not trace it, and it stands in tb/pending. The late
+groups carry no margin, so a late clock-to-output delay read between the
+load or clock-edge points of a table is the likely place.

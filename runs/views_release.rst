@@ -70,6 +70,31 @@ Results
      - FAIL on mutants alone (83.3%, the tool row)
    * - release bars, pds_seq
      - PASS, 29 passed
-   * - flat timing, route-23
-     - func SS setup +20.1, hold +14.2 ps; TT setup +212.3, hold +14.3 ps;
-       FF setup +266.8, hold +4.2 ps; shift TT hold +15.3 ps; all PASS
+   * - signoff-27 pds_top
+     - SIGNOFF OPEN on drc rule M4.W.3 alone (331 markers, the tool row);
+       setup +66.4 ps at SS (+27.2 on signoff-24), hold +4.9 ps at FF (+5.8),
+       +28.0 at SS and +13.3 at TT; port-register skew 46.9 ps (27.9);
+       clock-pin slew 33.1 ps; IR drop 0.606%; power 128.1 mW; 7,242 cells
+       (7,064)
+   * - flat timing, route-18 to route-23
+     - func: setup +20.1 / +212.3 / +266.8 ps at SS / TT / FF, hold +14.2 /
+       +14.3 / +4.2 ps; shift: hold +29.5 / +15.3 / +4.2 ps; all PASS
+   * - make view-arcs
+     - PASS at every level and corner (9 views)
+   * - make view-compare
+     - FAIL at one endpoint of 38,724: +1.25 ps at FF setup (the run record
+       "Partition views against the flat run"), listed in tb/pending
+   * - scan flush, reset X
+     - PASS at every level (27 chains, 27,453 flops)
+
+What moved at the top
+---------------------
+
+The top's setup slack at SS rose from +27.2 to +66.4 ps, because the
+partitions' instances are no longer derated on top of the views, whose late
+tables already hold their 5%. Hold at FF fell
+from +5.8 to +4.9 ps; the early groups read the partitions' launches earlier
+than the old late-only tables did, and the tree step put in 1,210 hold
+buffers against 1,041 on release 1.1. The port-register step aims at 50 ps
+from the mean since route-23, so the top's port-register skew is 46.9 ps
+(limit 55.5), against 27.9 ps on release 1.1.

@@ -14,60 +14,57 @@ top.
 ![pds_top floorplan: the four slices and the sequencer with their 38 SRAMs, the sensor and its halo, and the M7 bands kept for the fabric](runs/floorplan.svg)
 
 **The design as a whole is not signed off.** pds_slice and pds_seq are signed
-off (SIGNOFF PASS, signoff-22 and signoff-23). pds_top ends SIGNOFF OPEN
-(signoff-24): 28 checks pass and one item is open, drc rule M4.W.3, with 357
+off (SIGNOFF PASS, signoff-25 and signoff-26). pds_top ends SIGNOFF OPEN
+(signoff-27): 28 checks pass and one item is open, drc rule M4.W.3, with 331
 markers, all on supply-via enclosures over the SRAMs inside the partitions. The
 sign-off command draws those SRAMs' LEF pins only at the level that places
 them, so at the top each enclosure stands alone. The rule is listed in
 tb/pending as a 'tool:' row, and our own check (`make drc-nested-pins`)
-finds every marker on such a pin. One listed miss remains among our own checks:
-the partition views read more setup slack than flat timing at the slices'
-write-network inputs, and more hold slack out of the partitions (`make
-view-compare`, not run on release 1.1). The RTL of release 1.1 differs from
-1.0 only in the memories' clock gates and their enables.
+finds every marker on such a pin. At a release the slice fails its mutant bar
+on the top's bench alone, another 'tool:' row. One listed miss remains among
+our own checks: `make view-compare` finds one endpoint of 38,724 where a view
+reads 1.25 ps more slack than flat timing against the 1 ps allowed (setup at
+FF, 888 ps of slack). The RTL of release 1.2 is release 1.1's.
 
 ## Targets and results
 
-Release 1.1 gates every memory's clock (the plan, section Memory clock gating).
-Every figure below comes from its release run (the run record "Memory clock
-gating: the release run"): `make -j 3 signoff SIGNOFF_FLAGS=--record` from an
-empty build folder on a clean checkout of ca8c457, which built route-18
-(pds_slice) and route-19 (pds_seq) and a first top, route-20. That top missed
-the port-register skew limit by 7.9 ps at one register, so a step was added to
-the top's repair after routing (d5f8f23), and the same make, started again in
-the same build folder, rebuilt the top from there (route-21) and ran the
-sign-off runs signoff-22, signoff-23 and signoff-24 (runs/signoff.csv) and our
-own checks. One uninterrupted `make -j 3 signoff` from an empty build folder
-on a clean checkout of the recorded commit (tag v1.1) then gave the same
-verdicts and recorded figures in 2 h 15 min. Slack is from the sign-off command
-on extracted parasitics. Release
-1.0's figures are in the section Releases.
+Release 1.2 rewrites the timing views and lays the top out again on them (the
+plan, section Hand-off timing views). Every figure below comes from its
+release run (the run record "Hand-off views: the release run"): the
+partitions built from an empty build folder on a clean checkout of release
+1.1's inputs, then `make -j 3 signoff SIGNOFF_FLAGS=--record` in the same
+folder on each later commit, whose stamps left every partition stage as it
+was. It built the views, the top (route-23, after three failed repairs after
+routing on route-22), the sign-off runs signoff-25, -26 and -27
+(runs/signoff.csv) and our own checks. The partitions' figures equal release
+1.1's. Slack is from the sign-off command on extracted parasitics. Earlier
+releases' figures are in the section Releases.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock 1111 ps at SS, setup | met at every level | pds_slice +32.2 ps, pds_seq +20.1 ps, pds_top +27.2 ps | signoff-22, -23, -24 |
-| hold, every corner and mode | met | pds_slice +4.2 ps, pds_seq +8.4 ps, pds_top +5.8 ps (FF) | signoff-22, -23, -24 |
-| flat timing across the levels, extracted | clean | func: setup +20.1 ps at SS and +271.3 ps at FF, hold +8.8 ps and +4.2 ps; shift: hold +17.0 ps and +4.2 ps; TT not run on release 1.1 | make flat-timing on route-18, -19, -21 |
-| power on the sign-off workload, release 1.1 | each memory at most its gate duty times its 1.0 figure plus 10% of it; about 40 mW a slice expected | every memory within its bound (table in the run record); pds_slice 27.69 mW (65.98 in 1.0), pds_seq 11.85 mW (15.07), pds_top 128.2 mW (284.6) | signoff-22, -23, -24; make memory-duty |
+| core clock 1111 ps at SS, setup | met at every level | pds_slice +32.2 ps, pds_seq +20.1 ps, pds_top +66.4 ps (on the new views) | signoff-25, -26, -27 |
+| hold, every corner and mode | met | pds_slice +4.2 ps, pds_seq +8.4 ps, pds_top +4.9 ps (FF) | signoff-25, -26, -27 |
+| flat timing across the levels, extracted | clean | func: setup +20.1 ps at SS, +212.3 ps at TT, +266.8 ps at FF; hold +14.2, +14.3, +4.2 ps; shift: hold +29.5, +15.3, +4.2 ps | make flat-timing and flat-timing-typical on route-18, -19, -23 |
+| power on the sign-off workload, release 1.1 | each memory at most its gate duty times its 1.0 figure plus 10% of it; about 40 mW a slice expected | every memory within its bound (table in the run record); pds_slice 27.69 mW (65.98 in 1.0), pds_seq 11.85 mW (15.07), pds_top 128.1 mW (284.6) | signoff-25, -26, -27; make memory-duty |
 | 16-lane task, 16 registers a lane, first beat to last row | at most 80 cycles | 70 | bench workload, every sign-off run |
 | fabric stall, execution writing back every other cycle | 0 cycles | 0 in every run | bench, every sign-off run |
 | operand latency, uncontended | at most 5 cycles | 3 | bench |
 | fabric beat to farthest bank, uncontended | at most 9 cycles | 7 aligned, 8 misaligned | bench workload, misaligned |
-| cells | about 112,000 placed | 109,128 routed: slice 19,097 a copy, sequencer 25,676, top 7,064 | layout checks, route-18, -19, -21 |
+| cells | about 112,000 placed | 109,306 routed: slice 19,097 a copy, sequencer 25,676, top 7,242 | signoff-25, -26, -27 (route-18, -19, -23) |
 | outline, fixed at RTL freeze | about 2.5:1, 52% in each partition | 499.662 x 199.800 um (2.50:1); slice 52.4%, sequencer 51.9% at sizing | layout checks; manawatu-pds plan, RTL freeze and outline |
 | channels between partitions | at most 12 um | 10.10 um between slices, 9.45 um sequencer to slice 2 | layout checks, route-21 |
 | sensor centre from outline centre | at most 15 um | 11.8 um | layout checks, route-21 |
 | M7 tracks reserved | one third | 31.9% of tracks, 31.8% of the outline, no M7 wire in the bands, and the top's abstract leaves them open | layout checks, route-21; the top's abstract check |
 | SLVT share | at most 28% of cells | slice 3.1%, sequencer 5.1%, top 5.9%, whole design 3.8% | layout checks, route-18, -19, -21 |
-| static IR drop, per rail | at most 3% (0.5% a partition, 2.5% the top) | slice 0.288%, sequencer 0.227%, top 0.607% VDD (4.25 mV), 0.605% VSS (4.24 mV) | signoff-22, -23, -24 |
+| static IR drop, per rail | at most 3% (0.5% a partition, 2.5% the top) | slice 0.288%, sequencer 0.227%, top 0.606% (4.24 mV) | signoff-25, -26, -27 |
 | IR drop at the sensor's supply pins | at most 1% | 0.607% VDD (4.25 mV), 0.443% VSS (3.10 mV) | signoff-24 |
-| port-register skew | 5% of the period (55.5 ps) | slice 49.9 ps, sequencer 27.7 ps, top 27.9 ps (SS) and 30.0 ps (FF) | signoff-22, -23, -24 |
-| clock-pin slew at TT | at most 60 ps | slice 48.1 ps, sequencer 41.8 ps, top 32.7 ps | signoff-22, -23, -24 |
+| port-register skew | 5% of the period (55.5 ps) | slice 49.9 ps, sequencer 27.7 ps, top 46.9 ps | signoff-25, -26, -27 |
+| clock-pin slew at TT | at most 60 ps | slice 48.1 ps, sequencer 41.8 ps, top 33.1 ps | signoff-25, -26, -27 |
 | signal slew, every pin and the partitions' pins at the top | at most 320 ps | met at every level; at most 272.3 ps at the slices' write-network pins (SS) | signoff-22, -23, -24 |
 | scan chains | at most 1,500 flops, each flushed | 5 x 1,100 a slice, 4 x 1,113 sequencer, 27 chains in all; every chain flushes (27,453 flops) | scan flush, route-18, -19, -21 |
 | no control output unknown after reset | four-state simulation | passes at every level, RTL and netlist | reset simulation, route-18, -19, -21 |
-| mutants caught, per level | 85% all, 70% control | seq 100% and 80%, top 90.0% and 100%, slice 93.3% and 100% (83.3% of all by the top's bench alone) | signoff-22, -23, -24 |
-| line and branch coverage | 90% | 100% at every level | signoff-22, -23, -24 |
+| mutants caught, per level | 85% all, 70% control | seq 100% and 80%, top 90.0% and 100%, slice 93.3% and 100% (83.3% of all by the top's bench alone, a tool row at a release) | signoff-25, -26, -27 |
+| line and branch coverage | 90% | 100% at every level | signoff-25, -26, -27 |
 
 ## Status
 
@@ -124,7 +121,7 @@ release run built.
 |---|---|---|---|
 | 1.0 | e0b3755 (tag v1.0) | f7f4f69, the run record "The final run" | setup +25.5 / +16.9 / +44.7 ps, hold +5.3 / +4.5 / +4.0 ps, power 65.98 / 15.07 / 284.6 mW (slice / sequencer / top), top IR 1.31% VDD; signoff-16, -17, -18 |
 | 1.1 | ca8c457, with the top's port-register step of d5f8f23 (tag v1.1 on the commit that records the run) | the run record "Memory clock gating: the release run" | setup +32.2 / +20.1 / +27.2 ps, hold +4.2 / +8.4 / +5.8 ps, power 27.69 / 11.85 / 128.2 mW, top IR 0.607% VDD; signoff-22, -23, -24 |
-| 1.2 | 44841c5 | the run record "Hand-off views: the release run" | partitions as in 1.1 (signoff-25, -26 PASS); top route-23, flat timing clean at SS, TT and FF |
+| 1.2 | 44841c5 | the run record "Hand-off views: the release run" | setup +32.2 / +20.1 / +66.4 ps, hold +4.2 / +8.4 / +4.9 ps, power 27.69 / 11.85 / 128.1 mW, top IR 0.606%; signoff-25, -26, -27 |
 
 Each release stays buildable from its commit: check out e0b3755 (1.0),
 8fa819e (1.1) or the 1.2 commit above in a clone of its own, link its build/
