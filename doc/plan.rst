@@ -1043,13 +1043,15 @@ find. Each trace is the shortest one, and each should become a bench case.
 Known risks in the layout
 -------------------------
 
-The requirements name five risks. Each is answered here from the release run's
-routed layouts: the slice of route-11, the sequencer of route-12 and the top of
-route-14 (the run record "The release run"). scripts/risk_figures.tcl measures them (``make risk-figures``, the
-run record "Figures of the known risks"). The slice's timing is read alone with
-its hand-off parasitics, and the write network's flat across the hierarchy with
-every level's parasitics, both in the functional mode, setup at SS and hold at
-FF. Figures on SRAM pins rest on the typical-only SRAM views and are estimates.
+The requirements name five risks. Each is answered here from release 1.2's
+routed layouts: the slice of route-18 and the sequencer of route-19, both
+unchanged since release 1.1, and the top of route-23 (the run record "Hand-off
+views: the release run"). scripts/risk_figures.tcl measures them (``make
+risk-figures``, the run record "Figures of the known risks"). The slice's
+timing is read alone with its hand-off parasitics, and the write network's flat
+across the hierarchy with every level's parasitics, both in the functional
+mode, setup at SS and hold at FF. Figures on SRAM pins rest on the
+typical-only SRAM views and are estimates.
 
 Pin density and macros
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1068,39 +1070,40 @@ M4 is the fullest layer of the band, at about a third of its tracks.
      - run
    * - north pins of a slice / of the four slices
      - 422 / 1,688 (south 172, east and west none)
-     - route-11
+     - route-18
    * - north pins of the top, over 499.7 um
      - 1,688, 3.38 per um
-     - route-14
+     - route-23
    * - north pins per um of the slice's edge
      - 3.66
-     - route-11
+     - route-18
    * - pin pitch against the M5 track pitch
      - 0.240 um between every two pins, five tracks of 0.048 um
-     - route-11
+     - route-18
    * - M5 tracks of the slice that hold a pin
      - 17.6% of 2,400
-     - route-11
+     - route-18
    * - macro row: width, distance to the north edge, share of the core
      - 99.94 um of the 115.18 um die, 13.31 um, 22.5%
-     - route-11
+     - route-18
    * - channel between each bank's facing macros
-     - 5.03 um, with 16.1% to 26.1% of its 140.9 um2 in cells
-     - route-11
+     - 5.03 um, with 15.2% to 28.5% of its 140.9 um2 in cells
+     - route-18
    * - cell area in the band above the row / below the row
-     - 38.4% of 1,382.3 um2 / 58.1% of 4,272.2 um2
-     - route-11
+     - 43.3% of 1,382.3 um2 / 56.1% of 4,272.2 um2
+     - route-18
    * - signal track use in the band above the row, M2 to M6
-     - 25.6%, 21.6%, 34.9%, 6.5%, 16.9% (whole slice 14.9%, 25.4%, 22.7%,
-       12.6%, 14.1%)
-     - route-11
+     - 24.2%, 21.9%, 35.0%, 6.4%, 15.5% (whole slice 14.0%, 25.3%, 23.3%,
+       13.3%, 15.7%)
+     - route-18
 
-The slice's global route ended with no overflow on any layer (route-11).
+The slice's global route ended with no overflow on any layer (route-18, as
+route-11 before it).
 
 Operand path
 ~~~~~~~~~~~~
 
-The operand path keeps 253 ps of setup or more in each of its three stages.
+The operand path keeps 287 ps of setup or more in each of its three stages.
 Three registers lie between the request pins and the operand pins of the top,
 so the uncontended latency is 3 cycles, as the testbench measures, against a
 limit of 5.
@@ -1113,30 +1116,31 @@ limit of 5.
      - hold at FF (ps)
      - run
    * - request registers through the arbiter to the macros' read pins
-     - +253.1 (u_rda.hold_valid to raddr_in of bank 3)
-     - +73.8
-     - route-11
+     - +287.6 (u_rda.hold_valid to raddr_in of bank 0)
+     - +68.2
+     - route-18
    * - macro read through the bank crossbar to the operand registers
-     - +385.2 (u_shared_ram rdata_out to u_rda.operand_q[22])
-     - +115.6
-     - route-11
+     - +383.8 (u_shared_ram rdata_out to u_rdb.operand_q[90])
+     - +111.0
+     - route-18
    * - operand registers to the operand pins (420 ps output delay)
-     - +444.9
-     - +65.7
-     - route-11
+     - +434.3
+     - +74.8
+     - route-18
    * - registers from ``ex_rd*_addr`` to ``ex_rd*_data`` at the top's pins
      - 3
      -
-     - route-11 to route-14, flat
+     - route-18 to route-23, flat
 
 Bank write
 ~~~~~~~~~~
 
 The grant and steering into the write ports are the tightest of the paths
-measured here, with 58.9 ps of setup. The slice's worst path of all keeps 25.5
-ps (signoff-12). The worst write path starts at the head writeback's bank bit
-(u_wbpipe.head_q[132]) and ends at a write enable. Hold is tightest on the
-shared macro's data pins, where only the shared queue's head select lies
+measured here, with 52.3 ps of setup. On release 1.0 the slice's worst path of
+all kept 25.5 ps (signoff-12), a figure not measured again here. The worst
+write path starts at the second writeback slot's valid bit
+(u_wbpipe.valid_q[1]) and ends at bank 0's write enable. Hold is tightest on
+the shared macro's data pins, where only the shared queue's head select lies
 between its entries and the macro.
 
 .. list-table::
@@ -1147,78 +1151,79 @@ between its entries and the macro.
      - hold at FF (ps)
      - run
    * - write enable
-     - +58.9
-     - +35.2
-     - route-11
+     - +52.3
+     - +28.6
+     - route-18
    * - address
-     - +144.0
-     - +18.1
-     - route-11
+     - +66.8
+     - +21.2
+     - route-18
    * - data
-     - +112.3
-     - +14.1
-     - route-11
+     - +89.0
+     - +11.6
+     - route-18
    * - mask
-     - +85.0
-     - +29.3
-     - route-11
+     - +146.9
+     - +21.2
+     - route-18
    * - from the read ports' registers
-     - +287.9
-     - +102.8
-     - route-11
+     - +213.4
+     - +108.2
+     - route-18
    * - from the writeback slots
-     - +58.9
-     - +59.1
-     - route-11
+     - +52.3
+     - +54.0
+     - route-18
    * - from the queue heads
-     - +130.4
-     - +14.1
-     - route-11
+     - +66.8
+     - +11.6
+     - route-18
 
 Write network
 ~~~~~~~~~~~~~
 
 Seven registers lie between the AXI pins and the bank write pins of every
 slice, so a row is written 7 cycles after its beat, as the testbench measures,
-against a limit of 9. Every hop keeps at least 453 ps of setup. The longest hop
-is the west half stage to slice 0, 235.6 um, and it has the least setup. The
-slowest edge at a slice pin is 264.9 ps (u_slice0/wn_data[105]), under the
+against a limit of 9. Every hop keeps at least 447 ps of setup. The longest hop
+is the west half stage to slice 0, 236.9 um, and it has the least setup. The
+slowest edge at a slice pin is 269.7 ps (u_slice0/wn_data[33]), under the
 320 ps that the top's SDC sets on the design. Before that limit, on route-10,
-the same hop reached u_slice0/wn_data[48] in 596.7 ps. The credit return has
-the least hold.
+the same hop reached u_slice0/wn_data[48] in 596.7 ps. The hop from the
+centre stage to the half stages has the least hold, with the credit hop
+between the two top stages close behind.
 
 .. list-table::
    :header-rows: 1
 
-   * - hop (flat, route-11 to route-14)
+   * - hop (flat, route-18 to route-23)
      - setup at SS (ps)
      - hold at FF (ps)
-   * - sequencer to the centre stage (5.2 um)
-     - +683.3
-     - +22.3
-   * - centre stage to the half stages (11.6 um west, 6.8 um east)
-     - +831.7
-     - +12.8
-   * - west half stage into u_slice0 (235.6 um) / u_slice1 (110.3 um)
-     - +453.4 / +518.7
-     - +112.2 / +50.9
-   * - east half stage into u_slice2 (11.8 um) / u_slice3 (137.1 um)
-     - +662.5 / +555.0
-     - +20.3 / +67.6
+   * - sequencer to the centre stage (4.7 um)
+     - +675.6
+     - +42.6
+   * - centre stage to the half stages (10.5 um west, 6.8 um east)
+     - +873.7
+     - +13.8
+   * - west half stage into u_slice0 (236.9 um) / u_slice1 (111.6 um)
+     - +447.9 / +514.7
+     - +130.4 / +86.3
+   * - east half stage into u_slice2 (11.4 um) / u_slice3 (136.7 um)
+     - +617.4 / +535.0
+     - +39.0 / +80.9
    * - slices' credits into the half credit stage
-     - +576.8
-     - +20.1
+     - +596.6
+     - +50.0
    * - half credit stage to the centre credit stage
-     - +845.5
-     - +11.9
+     - +816.2
+     - +15.7
    * - centre credit stage into the sequencer
-     - +551.8
-     - +64.8
+     - +473.4
+     - +56.7
 
-The network uses 5.2 um of M7 and hardly any of the channels between the
-slices. It crosses to the west below the slice row (see the centre-line figures
-under Sensor placement), and the channel between the sequencer and slices 2
-and 3 is the fullest channel.
+The network uses no M7 and hardly any of the channels between the slices. It
+crosses to the west below the slice row (see the centre-line figures under
+Sensor placement), and the channel between the sequencer and slices 2 and 3 is
+the fullest channel.
 
 .. list-table::
    :header-rows: 1
@@ -1227,29 +1232,30 @@ and 3 is the fullest channel.
      - value
      - run
    * - channels between the slices
-     - 10.10 um, under 0.1% of their M2 to M7 tracks used
-     - route-14
+     - 10.10 um, at most 0.1% of their M2 to M7 tracks used
+     - route-23
    * - channel between the sequencer and slices 2 and 3
-     - 9.45 um, 20.5% of its M2 to M7 tracks used, M4 43.9%
-     - route-14
+     - 9.45 um, 20.6% of its M2 to M7 tracks used, M4 44.7%
+     - route-23
    * - M7 tracks outside the reserved bands
      - 5,318 of 7,807
-     - route-14
+     - route-23
    * - M7 signal wire
-     - 77.7 um in all, 5.2 um of it the write network's
-     - route-14
+     - 3.9 um in all, none of it the write network's
+     - route-23
    * - M7 supply straps
      - 32.0% of the area outside the bands
-     - route-14
+     - route-23
 
 Sensor placement
 ~~~~~~~~~~~~~~~~
 
 No bus crosses the sensor. The write network passes the outline's north-south
 centre line on M2, M4 and M6 beneath the slices and around the keep-out. Apart
-from the sensor's own nets, the only wires over the keep-out are the clock
-trunk and five scan inputs on M5 and M6, and one leaf net of the top's
-register tree on M7.
+from the sensor's own nets, only wires on M5 and M6 pass over the keep-out,
+nine nets on M5 and two on M6. Among them are the clock trunk, scan_in[10] and
+[11], and buffered nets of the scan enable (net3851), scan_in[25] (net3634) and
+the core reset (net3592).
 
 .. list-table::
    :header-rows: 1
@@ -1259,18 +1265,19 @@ register tree on M7.
      - run
    * - sensor centre from the outline's centre
      - 11.8 um
-     - route-14
+     - route-23
    * - instances, and M1 to M4 shapes, in the sensor and its halo
      - none
-     - route-14
+     - route-23
    * - nets crossing the sensor and halo without a pin on it, M5 / M6 / M7
-     - 6 (clk_trunk_root_net, scan_in[10] to [14]) / 1 (clk_trunk_root_net) /
-       1 (clknet_2_1_0_clk_regs); no write-network net
-     - route-14
+     - 9 (clk_trunk_root_net, net3592, net3634, net3851, scan_in[10],
+       scan_in[11] and three the script does not name) / 2 (clk_trunk_root_net,
+       net3851) / none; no write-network net
+     - route-23
    * - signal track use over the sensor and halo, M5 / M6 / M7
-     - 2.2% / 0.0% / 0.3%
-     - route-14
+     - 2.6% / 0.1% / 0.0%
+     - route-23
    * - write-network wires across the centre line below the slices, M2 / M4 / M6
-     - 57 / 75 / 45, of 215 / 177 / 49 signal wires on 2,281 / 1,833 / 1,688
+     - 65 / 64 / 39, of 202 / 177 / 42 signal wires on 2,281 / 1,833 / 1,688
        tracks
-     - route-14
+     - route-23

@@ -12,9 +12,9 @@ fails, with a ``FAIL`` line and a non-zero exit, when an input is missing or a
 query finds nothing. The plan's section "Known risks in the layout" answers
 each risk with these figures.
 
-We ran it on the release run's layouts: the slice of route-11, the sequencer
-of route-12 and the top of route-14 (the run record "The release run"), as
-make checks runs it::
+We first ran it on release 1.0's layouts: the slice of route-11, the
+sequencer of route-12 and the top of route-14 (the run record "The release
+run"), as make checks runs it::
 
     make risk-figures
 
@@ -24,7 +24,8 @@ partitions, and for the top the figures that the release run changed are named
 in the plan's section.
 
 It took about 5 minutes at two threads. Logs, the flat check's reports and
-``figures.txt`` with every figure line go to build/checks/risk_figures/.
+``figures.txt`` with every figure line go to build/checks/risk_figures/. The
+figures of release 1.2 are in the section "Release 1.2" below.
 
 Sessions
 --------
@@ -257,3 +258,69 @@ Not measured
 - The slice's operand and bank-write paths in the flat run. They are read from
   the slice alone with its hand-off SPEF.
 - Figures on SRAM pins rest on the typical-only SRAM views and are estimates.
+
+Release 1.2
+-----------
+
+Release 1.2's release run (the run record "Hand-off views: the release run")
+ran ``make risk-figures`` inside ``make checks`` on the slice of route-18, the
+sequencer of route-19 and the top of route-23. The partitions are release
+1.1's layouts, which had not been measured here, so the slice's figures move
+against route-11 too. Every session passed with its full count of figures (44,
+10, 47, 12 and 9), and the flat check inside the flat sessions gives the same
+verdict as make flat-timing on these layouts::
+
+    FLAT func slow: setup 20.1 ps TNS 0.0 ps 0 failing, hold 14.2 ps TNS 0.0 ps 0 failing, 0 unannotated: PASS
+    FLAT func fast: setup 266.8 ps TNS 0.0 ps 0 failing, hold 4.2 ps TNS 0.0 ps 0 failing, 0 unannotated: PASS
+    RISK bank_write enable_setup +52.3 ps u_wbpipe.valid_q[1]$_SDFF_PN0_/QN -> g_bank[0].g_half[0].u_ram.u_macro/wen_in
+    RISK sensor M5_nets_crossing_keep_out 9 nets clk_trunk_root_net net3592 net3634 net3851 scan_in[10] scan_in[11]
+
+The pin counts and pitches, the macro row, the channel widths at both levels,
+the M7 tracks and supply straps, the sensor's place with nothing below M5 in
+its keep-out, and both latencies (7 and 3 cycles) are unchanged. These moved
+most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, route-11 to route-14
+     - release 1.2, route-18 to route-23
+   * - bank write, enable setup (the least setup measured)
+     - +58.9 ps
+     - +52.3 ps, from u_wbpipe.valid_q[1]
+   * - bank write, address / mask setup
+     - +144.0 / +85.0 ps
+     - +66.8 / +146.9 ps
+   * - bank write from the queue heads / read ports, setup
+     - +130.4 / +287.9 ps
+     - +66.8 / +213.4 ps
+   * - operand request to the read pins, setup
+     - +253.1 ps
+     - +287.6 ps
+   * - centre credit stage into the sequencer, setup
+     - +551.8 ps
+     - +473.4 ps
+   * - sequencer to centre stage / credits into the half credit stage, hold
+     - +22.3 / +20.1 ps
+     - +42.6 / +50.0 ps
+   * - least write-network hold
+     - +11.9 ps, half to centre credit stage
+     - +13.8 ps, centre to east half stage
+   * - cell area in the slice's north band
+     - 38.4%
+     - 43.3%
+   * - M7 signal wire, of it the write network's
+     - 77.7 um, 5.2 um
+     - 3.9 um, 0.0 um
+   * - nets crossing the sensor keep-out, M5 / M6 / M7
+     - 6 / 1 / 1
+     - 9 / 2 / 0
+
+The worst setup into the half credit stage now starts at a slice's credit
+register (u_slice0/u_wq.credit_q[1]), not at u_reset.slice_stage2[0].
+
+Besides what the section "Not measured" lists, release 1.2 did not measure
+the global route of route-18 or the slice's worst path of all, so the plan
+still gives route-11 and signoff-12 for these. The M5 crossing line names six of
+its nine nets, since the script lists no more than six.
