@@ -97,4 +97,6 @@ from +5.8 to +4.9 ps; the early groups read the partitions' launches earlier
 than the old late-only tables did, and the tree step put in 1,210 hold
 buffers against 1,041 on release 1.1. The port-register step aims at 50 ps
 from the mean since route-23, so the top's port-register skew is 46.9 ps
-(limit 55.5), against 27.9 ps on release 1.1.
+(limit 55.5), against 27.9 ps on release 1.1. The top's SLVT share rose from
+5.9% to 16.1% of its cells (4.5% of the whole design, limit 28%), which we did
+not trace; the repairs before routing read the new views.

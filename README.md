@@ -52,17 +52,17 @@ releases' figures are in the section Releases.
 | fabric beat to farthest bank, uncontended | at most 9 cycles | 7 aligned, 8 misaligned | bench workload, misaligned |
 | cells | about 112,000 placed | 109,306 routed: slice 19,097 a copy, sequencer 25,676, top 7,242 | signoff-25, -26, -27 (route-18, -19, -23) |
 | outline, fixed at RTL freeze | about 2.5:1, 52% in each partition | 499.662 x 199.800 um (2.50:1); slice 52.4%, sequencer 51.9% at sizing | layout checks; manawatu-pds plan, RTL freeze and outline |
-| channels between partitions | at most 12 um | 10.10 um between slices, 9.45 um sequencer to slice 2 | layout checks, route-21 |
-| sensor centre from outline centre | at most 15 um | 11.8 um | layout checks, route-21 |
-| M7 tracks reserved | one third | 31.9% of tracks, 31.8% of the outline, no M7 wire in the bands, and the top's abstract leaves them open | layout checks, route-21; the top's abstract check |
-| SLVT share | at most 28% of cells | slice 3.1%, sequencer 5.1%, top 5.9%, whole design 3.8% | layout checks, route-18, -19, -21 |
+| channels between partitions | at most 12 um | 10.10 um between slices, 9.45 um sequencer to slice 2 | layout checks, route-23 |
+| sensor centre from outline centre | at most 15 um | 11.8 um | layout checks, route-23 |
+| M7 tracks reserved | one third | 31.9% of tracks, 31.8% of the outline, no M7 wire in the bands, and the top's abstract leaves them open | layout checks, route-23; the top's abstract check |
+| SLVT share | at most 28% of cells | slice 3.1%, sequencer 5.1%, top 16.1%, whole design 4.5% | layout checks, route-18, -19, -23 |
 | static IR drop, per rail | at most 3% (0.5% a partition, 2.5% the top) | slice 0.288%, sequencer 0.227%, top 0.606% (4.24 mV) | signoff-25, -26, -27 |
-| IR drop at the sensor's supply pins | at most 1% | 0.607% VDD (4.25 mV), 0.443% VSS (3.10 mV) | signoff-24 |
+| IR drop at the sensor's supply pins | at most 1% | 0.606% VDD (4.24 mV), the top's worst pin in sign-off; our grid check reads 0.33% VDD and 0.24% VSS | signoff-27; layout checks, route-23 |
 | port-register skew | 5% of the period (55.5 ps) | slice 49.9 ps, sequencer 27.7 ps, top 46.9 ps | signoff-25, -26, -27 |
 | clock-pin slew at TT | at most 60 ps | slice 48.1 ps, sequencer 41.8 ps, top 33.1 ps | signoff-25, -26, -27 |
-| signal slew, every pin and the partitions' pins at the top | at most 320 ps | met at every level; at most 272.3 ps at the slices' write-network pins (SS) | signoff-22, -23, -24 |
-| scan chains | at most 1,500 flops, each flushed | 5 x 1,100 a slice, 4 x 1,113 sequencer, 27 chains in all; every chain flushes (27,453 flops) | scan flush, route-18, -19, -21 |
-| no control output unknown after reset | four-state simulation | passes at every level, RTL and netlist | reset simulation, route-18, -19, -21 |
+| signal slew, every pin and the partitions' pins at the top | at most 320 ps | met at every level; at most 269.7 ps at the slices' write-network pins (SS) | signoff-25, -26, -27; make risk-figures on route-23 |
+| scan chains | at most 1,500 flops, each flushed | 5 x 1,100 a slice, 4 x 1,113 sequencer, 27 chains in all; every chain flushes (27,453 flops) | scan flush, route-18, -19, -23 |
+| no control output unknown after reset | four-state simulation | passes at every level, RTL and netlist | reset simulation, route-18, -19, -23 |
 | mutants caught, per level | 85% all, 70% control | seq 100% and 80%, top 90.0% and 100%, slice 93.3% and 100% (83.3% of all by the top's bench alone, a tool row at a release) | signoff-25, -26, -27 |
 | line and branch coverage | 90% | 100% at every level | signoff-25, -26, -27 |
 
