@@ -107,7 +107,14 @@ Open:
   (83.3%, 85 needed). Two survivors only widen a register file's gate enable,
   which sign-off sets aside for a kit RAM's pin names but not for the ASAP7
   kit's fakeregfile; the extra bench tests/slice_gate_tb.sv catches both and
-  stands in. On the release run `signoff run --release` gave PASS at pds_seq and FAIL at pds_slice on this item alone.
+  stands in. On the release run `signoff run --release` (make -j 3
+  release-bars) gave PASS at pds_seq, FAIL at pds_slice on this item alone and
+  FAIL at pds_top on the M4.W.3 tool row alone.
+- `make view-compare`: one endpoint of 38,724 reads 1.25 ps more slack in the
+  views than flat, 0.25 ps past the band (setup at FF into
+  `u_wnet.half_credit_slot[37]` from `u_slice3/wn_credit_slot[7]`, 888 ps of
+  slack), listed in tb/pending; cause not traced. `make signoff` therefore ends
+  with status 2 on that check alone.
 - The sensor's power is counted twice in the top's IR and power figures (its
   Liberty's 1.4 mW and the 1.4 mW of the specification's macro figure), so
   they are on the safe side by 1.4 mW.
