@@ -721,7 +721,19 @@ partition's output buffer switch sooner than into the lumped loads of the
 tables (3.8 ps on the slice's ``rst_n`` to ``wn_credit[4]`` at SS, 6.7 ps on
 a sequencer ``wn_data`` output). That allowance rests on the view comparison,
 not on a bound. An input with a combinational arc takes the clock margin and
-a BUFx2_ASAP7_75t_R's margin into its own net off its early arcs. Each
+a BUFx2_ASAP7_75t_R's margin into its own net off its early arcs.
+
+The same shielding works the other way at an output. The timer reads an
+output's table at the effective capacitance that the top's wire leaves,
+while in the flat top the partition's output buffer drives its own wire and
+the top's as one net. On route-23 that read one slice output 1.25 ps
+optimistic at FF: setup into ``u_wnet.half_credit_slot[37]`` from
+``u_slice3/wn_credit_slot[7]``, whose top net ends in a 94 ps transition
+(the run record "Partition views against the flat run"). Every late group
+of an output, clock-to-output and combinational, therefore takes an
+allowance of 2 ps at every corner (``LATE_ALLOWANCE`` in
+flow/common/views_liberty.py). Like the second early margin it rests on the
+view comparison, not on a bound, and it only makes a view slower. Each
 view's margins are written beside it (LEVEL_CORNER_margins.txt).
 
 .. list-table::

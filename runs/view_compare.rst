@@ -184,6 +184,30 @@ The shift mode gives the same rows. One endpoint in each mode lies outside:
 ``u_wnet.half_credit_slot[37]/D``, setup at FF from
 ``u_slice3/wn_credit_slot[7]``, where the view reads 888.00 ps against 886.75
 ps flat. It is 0.25 ps past the 1 ps allowed, on a path with 888 ps of slack,
-and optimistic. We did not trace it, and it stands in tb/pending. The late
-groups carry no margin, so a late clock-to-output delay read between the
-load or clock-edge points of a table is the likely place.
+and optimistic.
+
+Traced afterwards by a report of that path in a views session and in a flat
+session (func, FF, route-23). The clock reaches ``u_slice3/clk`` 0.8 ps
+later in the view, as the clock margin expects. The view's late
+clock-to-output delay is 242.1 ps at a total load of 15.3 fF, where its table
+gives about 255.6 ps: the timer reads the table at the effective capacitance
+that the top's long wire leaves. The data reach ``endpoint_hold_600/A`` at
+428.22 ps with a 93.8 ps transition, against 428.64 ps and 100.5 ps flat,
+where the slice's ``output586`` buffer drives its own wire and the top's as
+one net. The buffer after it is then 0.8 ps faster in the view. The late
+groups carried no margin for that, so each late group of an output now takes
+an allowance of 2 ps (the plan, "Hand-off timing views").
+
+The same layouts and the same measured tables, written again with the
+allowance (flow/common/views_liberty.py into a scratch work folder, then
+``make -f scripts/view_compare.mk view-compare`` with that folder as WORK)::
+
+    VIEW COMPARE func slow setup: 3227 endpoints, differences from -8.11 ps at u_wnet.centre_data[123]$_DFF_P_/D to -0.24 ps at rst_n, 0 over 1 ps and 0 under -10 ps: PASS
+    VIEW COMPARE func fast setup: 3227 endpoints, differences from -5.34 ps at u_wnet.centre_data[123]$_DFF_P_/D to -0.02 ps at task_data[7], 0 over 1 ps and 0 under -10 ps: PASS
+    VIEW COMPARE: 38724 endpoints compared, differences from -8.62 ps at func slow hold axi_rready to +0.13 ps at func fast hold axi_rdata[105]: PASS
+
+The hold rows are unchanged, since the early groups did not move. The lowest
+setup figure at SS fell from -6.11 to -8.11 ps, 1.9 ps inside the band.
+make view-arcs passed on all nine rewritten views, and failed, as it must,
+on the slice's FF view read with its old margins file, which has no late
+allowance.

@@ -22,13 +22,14 @@ foreach path [list $lib_path $model_path $margins_path] {
 
 # MARGINS
 # The writer adds each clock's setup margin to its setup checks, takes its early margin off its early
-# clock-to-output delays, and takes each input's arc margin off the early delays of its combinational arcs.
+# clock-to-output delays, takes each input's arc margin off the early delays of its combinational arcs, and
+# adds the late allowance of outputs to every late clock-to-output and combinational delay.
 set margins {}
 set channel [open $margins_path]
 foreach line [split [read $channel] \n] {
   set words [regexp -all -inline {\S+} $line]
   if {![llength $words] || [string match #* [lindex $words 0]]} continue
-  if {[llength $words] != 3 || [lindex $words 0] ni {setup early arc} || ![string is double -strict [lindex $words 2]]} {
+  if {[llength $words] != 3 || [lindex $words 0] ni {setup early arc late} || ![string is double -strict [lindex $words 2]]} {
     stop "$margins_path: unreadable line '$line'"
   }
   dict set margins [lindex $words 0] [lindex $words 1] [lindex $words 2]
@@ -113,6 +114,8 @@ proc expect {what measured wanted} {
 
 # A port's four slacks against the model's figures: the period less the setup slack, then the hold slack
 # times sign, as flow/common/views_model.tcl counts them.
+# The first margin goes on the first two figures (setup, or the late allowance of outputs), the second
+# comes off the last two.
 proc expect_edges {pin period sign labels wanted setup_margin early_margin} {
   set port [get_ports $pin]
   set shifts [list $setup_margin $setup_margin [expr {-$early_margin}] [expr {-$early_margin}]]
@@ -165,7 +168,7 @@ dict for {clock source} $clocks {
   foreach row $rows {
     lassign $row kind pin row_clock row_clock_slew row_load
     if {$kind ne "output" || $row_clock ne $clock || $row_clock_slew != $clock_slew || $row_load != $load} continue
-    expect_edges $pin $period 1 {late_rise late_fall early_rise early_fall} [lrange $row 5 8] 0 [margin early $clock]
+    expect_edges $pin $period 1 {late_rise late_fall early_rise early_fall} [lrange $row 5 8] [margin late outputs] [margin early $clock]
   }
   unset_output_delay -clock $clock [all_outputs]
 }
@@ -192,7 +195,7 @@ foreach row $rows {
     if {![llength $late_wanted]} continue
     set late_path [find_timing_paths -from [get_ports $from] $to_edge [get_ports $to] -path_delay max]
     set late [expr {$late_path eq "" ? "" : $period - [sta::time_sta_ui [$late_path slack]]}]
-    expect "$from to $to $edge late" $late [tcl::mathfunc::max {*}$late_wanted]
+    expect "$from to $to $edge late" $late [expr {[tcl::mathfunc::max {*}$late_wanted] + [margin late outputs]}]
     set early_path [find_timing_paths -from [get_ports $from] $to_edge [get_ports $to] -path_delay min]
     set early [expr {$early_path eq "" ? "" : [sta::time_sta_ui [$early_path slack]]}]
     expect "$from to $to $edge early" $early [expr {[tcl::mathfunc::min {*}$early_wanted] - [margin arc $from]}]

@@ -9,6 +9,8 @@ from collections import defaultdict
 NOMINAL = {"ss": (0.63, 100.0), "tt": (0.70, 25.0), "ff": (0.77, 0.0)}
 EDGES = ("rr", "rf", "fr", "ff")
 REFERENCE_SLEW = 20.0
+# Added to every late output group, in ps (see main).
+LATE_ALLOWANCE = 2.0
 
 
 class ModelError(Exception):
@@ -280,6 +282,7 @@ def write_liberty(model, output, margins):
                 early = [column(table, clock_slews, loads, position, where, False) for position in (2, 3)]
                 slews = [column(table, clock_slews, loads, position, where, False) for position in (4, 5, 6, 7)]
                 check_order(late, early, where)
+                late = [shifted(table, margins["late"]["outputs"]) for table in late]
                 early = [shifted(table, -margins["early"][clock]) for table in early]
                 body += late_and_early(model["clocks"][clock], "rising_edge", late, early, slews, "clock_load", indent + 2)
             for (source, target), table in sorted(model["arcs"].items()):
@@ -302,6 +305,7 @@ def write_liberty(model, output, margins):
                 late = [merge([edges[edge][0] for edge in rise], max), merge([edges[edge][0] for edge in fall], max)]
                 early = [merge([edges[edge][1] for edge in rise], min), merge([edges[edge][1] for edge in fall], min)]
                 check_order(late, early, where)
+                late = [shifted(table, margins["late"]["outputs"]) for table in late]
                 early = [shifted(table, -margins["arc"][source]) for table in early]
                 slews = [column(table, data_slews, loads, position, where) for position in (8, 9, 10, 11)]
                 body += late_and_early(source, "combinational", late, early, slews, "data_load", indent + 2, sense)
@@ -348,7 +352,13 @@ def main():
         # A clock pin's margin bounds the lumped capacitance's error on the clock edge, and goes on setup and
         # on early launches. The early groups take it a second time as an allowance for the top's wire,
         # whose resistance lets an output driver switch sooner than into the lumped load of the tables.
-        margins = {"setup": {}, "early": {}, "arc": {}}
+        # Every late group of an output, clock-to-output or combinational, takes LATE_ALLOWANCE for the top's
+        # wire on the other side: the timer reads an output's table at the effective capacitance that the
+        # wire's resistance leaves, where the partition's own driver sees its internal wire and the top's as
+        # one net. On release 1.2's layouts that read up to 1.25 ps optimistic at FF (a slice output into a
+        # long top net, 94 ps of transition at its far end). The allowance is found on the comparison, not a
+        # bound, and makes a view only slower.
+        margins = {"setup": {}, "early": {}, "arc": {}, "late": {"outputs": LATE_ALLOWANCE}}
         for clock, port in model["clocks"].items():
             margin = shielding(clock_driver, model["pins"][port][1], model["pin_only"][port])
             margins["setup"][clock] = margin
@@ -365,7 +375,7 @@ def main():
             write_liberty(model, output, margins)
         with open(arguments.margins, "w") as output:
             output.write("# Written by flow/common/views_liberty.py\n")
-            for kind in ("setup", "early", "arc"):
+            for kind in ("setup", "early", "arc", "late"):
                 for name, margin in sorted(margins[kind].items()):
                     output.write(f"{kind} {name} {margin:.4f}\n")
     except (OSError, ModelError) as error:
@@ -377,7 +387,7 @@ def main():
           f"{len(model['arcs'])} combinational arcs")
     print(f"inputs without a check: {len(untimed_inputs)} {' '.join(untimed_inputs[:8])}")
     print(f"outputs without an arc: {len(undriven)} {' '.join(undriven[:8])}")
-    print("margins: " + ", ".join(f"{kind} {name} {margin:.2f} ps" for kind in ("setup", "early", "arc")
+    print("margins: " + ", ".join(f"{kind} {name} {margin:.2f} ps" for kind in ("setup", "early", "arc", "late")
                                   for name, margin in sorted(margins[kind].items())))
     return 0
 
