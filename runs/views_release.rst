@@ -107,5 +107,38 @@ than the old late-only tables did, and the tree step put in 1,210 hold
 buffers against 1,041 on release 1.1. The port-register step aims at 50 ps
 from the mean since route-23, so the top's port-register skew is 46.9 ps
 (limit 55.5), against 27.9 ps on release 1.1. The top's SLVT share rose from
-5.9% to 16.1% of its cells (4.5% of the whole design, limit 28%), which we did
-not trace; the repairs before routing read the new views.
+5.9% to 16.1% of its cells (4.5% of the whole design, limit 28%); the next
+section traces it.
+
+The top's SLVT share, traced
+----------------------------
+
+scripts/ideal_clock_probe.tcl times a placed top with ideal clocks at SS, as
+the floorplan and placement stages do, and counts its cells by threshold
+voltage. On release 1.1's top (build of 1.1) and on route-23, before and after
+the placement stage's repair (3_3_place_gp and 3_4_place_resized)::
+
+    1.1  3_3   u_slice0/clk   -162.7   macro clock tree delay   slack +177.1   tns max -136.0
+    1.1  3_4                                                    slack +247.4   5442 cells, SLVT 402 (7.4%)
+    1.2  3_3   u_slice0/clk   -656.1   macro clock tree delay   slack -444.7   tns max -77958.3
+    1.2  3_4                                                    slack -239.3   5389 cells, SLVT 1160 (21.5%)
+
+(excerpts, one line per probe). With ideal clocks, OpenSTA moves a
+partition's clock pin earlier by the view's max_clock_tree_path, so that the
+partition's registers clock at the ideal edge. The new views give there the
+latest register's arrival, 656.1 ps at SS in the slice, against 162.7 ps in
+release 1.1's views, while the setup into ``rst_n`` holds the arrival of the
+register that binds it. Placement repair then sees setup misses that are not
+in the layout: 758 endpoints, worst at the slices' ``rst_n``, and resizes
+2,023 gates, 759 of them from LVT to SLVT (3_4_place_resized.log). After the
+tree the clocks are propagated and the values serve nothing, so the routed
+timing holds (route-23: setup +66.4 ps at SS), but the swaps stay. The SLVT
+share of the top's cells was 17.0% after synthesis on both releases, 7.3%
+(1.1) and 7.6% (route-23) after global placement, and 7.4% and 21.5% after
+the placement repair.
+
+The views' clock-tree values follow the plan's section on hand-off timing
+views (earliest and latest register). The mean register arrival, which the
+top's tree aligns on, would serve the ideal stages better; that is left to a
+later release, since this one keeps the views' form and the partitions as
+they are.
