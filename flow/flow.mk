@@ -93,9 +93,11 @@ $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 # through the placed ones (flow/top.mk). Its floorplan and placement follow the abstracts' pins and
 # obstructions; their timing counts from the clock tree on, where the views' content is a dependency.
 export TOP_VIEWS ?= routed
-# Synthesis needs the views only to exist, as black boxes.
+# Synthesis needs the views only to exist, as black boxes, but it reads every corner's: each corner is
+# written in a session of its own, so waiting for the SS view alone let synthesis start before the FF view
+# of pds_seq was written, on a build from an empty folder.
 ifeq ($(TOP_VIEWS),routed)
-$(call results,pds_top)/1_synth.odb: | $(foreach p,$(PARTITIONS),$(WORK)/views/$(p)_ss.lib)
+$(call results,pds_top)/1_synth.odb: | $(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),$(WORK)/views/$(p)_$(c).lib))
 $(call results,pds_top)/2_floorplan.odb: $(call stamps,$(foreach p,$(PARTITIONS),$(WORK)/views/$(p).lef))
 else
 $(call results,pds_top)/1_synth.odb: | $(foreach p,$(PARTITIONS),$(WORK)/toproute/views/$(p)_ss.lib)
