@@ -9,8 +9,9 @@ what the blocks around pds_top must do. What is seen at the ports is specified
 in the interface specification and is not repeated here.
 
 Every figure names the run that made it. The timing views come from release
-1.2: the partitions of route-18 and route-19 with the top of route-23 (the
-run record "Hand-off views: the release run"). The IR drops and the power come
+1.2: the partitions of route-18 and route-19 with the top of route-23, which
+release 1.2's release run built again byte for byte as route-24 to route-26
+(the run record "Hand-off views: the release run"). The IR drops and the power come
 from release 1.1: route-18 (pds_slice), route-19 (pds_seq) and route-21
 (pds_top), with the sign-off runs signoff-22, signoff-23 and signoff-24 (the
 run record "Memory clock gating: the release run"), and were not read again
@@ -27,8 +28,8 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views into build/handoff, one folder a level.
-The hand-off of release 1.2 is built from the databases of route-18,
-route-19 and route-23, after its release run.
+The hand-off of release 1.2 is built from the databases of its release run,
+route-24 to route-26 (the same layouts as route-18, route-19 and route-23).
 
 .. list-table::
    :header-rows: 1
@@ -195,11 +196,16 @@ section "Hand-off timing views"). What the integrator needs to know:
   pins, type and condition would read the late table for both, so keep that
   attribute. OpenSTA takes the late group in the setup analysis and the early
   one in the hold analysis (make view-arcs).
+- Every late group of an output, clock-to-output or combinational, carries
+  an allowance of 2 ps for the wire that the user's netlist hangs on the
+  pin, which lets a timer read the table below the net's whole capacitance.
+  It makes the views slower only.
 - pds_top has no combinational arc from input to output. The partitions'
   ``rst_n``-gated handshakes are combinational arcs in their views.
 - The clock pin margins assume a driver at least as strong as
-  BUFx12_ASAP7_75t_L on each clock pin. pds_top's margins are 0.61 ps on
-  ``clk`` and 3.31 ps on ``sensor_clk`` at SS.
+  BUFx12_ASAP7_75t_L on each clock pin. pds_top's margins are 0.55 ps on
+  ``clk`` and 2.73 ps on ``sensor_clk`` at SS (release run, written beside
+  the views as LEVEL_CORNER_margins.txt).
 - Tied outputs (``axi_araddr[3:0]``, ``axi_arlen[7:4]``, ``axi_arid[3:2]``,
   ``axi_arsize`` and ``axi_arburst``) have no arc, and ``axi_rlast`` has no
   check, since nothing inside reads it.

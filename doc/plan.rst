@@ -746,7 +746,7 @@ view's margins are written beside it (LEVEL_CORNER_margins.txt).
    * - pds_seq
      - 4.82 / 3.28 / 2.32
    * - pds_top
-     - clk 0.61 / 0.41 / 0.29, sensor_clk 3.31 / 2.25 / 1.59
+     - clk 0.55 / 0.38 / 0.27, sensor_clk 2.73 / 1.86 / 1.31
 
 pds_top's own views are written by the same two sessions from the top's own
 timing, with the partitions read through their new views and the top's 5%

@@ -780,6 +780,66 @@ The records below the table give the cause and the fix for each step.
      - 331 (M4.W.3, listed)
      - 7,242 cells
      - 44841c5; SIGNOFF OPEN on the tool row alone; power 128.1 mW, IR 0.606%, port skew 46.9 ps
+   * - route-24
+     - pds_slice
+     - release 1.2's release run, from an empty build folder; detailed route 6 threads, 41 min 48 s
+     - as route-18
+     - 0
+     - as route-18
+     - 0
+     - 0 at the end
+     - 19,097 cells; DEF byte for byte route-18's
+     - d866230
+   * - route-25
+     - pds_seq
+     - release 1.2's release run, from an empty build folder; detailed route 6 threads, 43 min 54 s
+     - as route-19
+     - 0
+     - as route-19
+     - 0
+     - 0 at the end
+     - 25,676 cells; DEF byte for byte route-19's
+     - d866230
+   * - route-26
+     - pds_top
+     - release 1.2's release run, on views with the 2 ps late allowance, from synthesis (after the first make stopped in it on the views race)
+     - +66.37 by the repair's timer
+     - 0
+     - +5.01 fast by the repair's timer
+     - 0
+     - 0
+     - 7,242 cells; DEF byte for byte route-23's
+     - d866230
+   * - signoff-28
+     - pds_slice
+     - full sign-off run of route-24
+     - +32.2
+     - 0
+     - +4.2 fast
+     - 0
+     - 0
+     - 19,097 cells
+     - d866230; SIGNOFF PASS, figures equal to signoff-25; release bars FAIL on mutants alone (83.3%, tool row)
+   * - signoff-29
+     - pds_seq
+     - full sign-off run of route-25
+     - +20.1
+     - 0
+     - +8.4 fast
+     - 0
+     - 0
+     - 25,676 cells
+     - d866230; SIGNOFF PASS, figures equal to signoff-26; release bars PASS
+   * - signoff-30
+     - pds_top
+     - full sign-off run of route-26
+     - +66.4
+     - 0
+     - +4.9 fast
+     - 0
+     - 331 (M4.W.3, listed)
+     - 7,242 cells
+     - d866230; SIGNOFF OPEN on the tool row alone, figures equal to signoff-27; runs/signoff.csv unchanged by --record
 
 Figures from the bench (``signoff run signoff/pds_top.toml --only
 lock,design,bench``, commit 03be699): load_cycles 70, fabric_stall_cycles 0,

@@ -211,3 +211,45 @@ setup figure at SS fell from -6.11 to -8.11 ps, 1.9 ps inside the band.
 make view-arcs passed on all nine rewritten views, and failed, as it must,
 on the slice's FF view read with its old margins file, which has no late
 allowance.
+
+On the release run of d866230 (route-24 to route-26, whose layouts are those
+of route-18, route-19 and route-23), within ``make checks``, the views
+written by the flow give the same figures as the trial above::
+
+    VIEW COMPARE: 38724 endpoints compared, differences from -8.62 ps at func slow hold axi_rready to +0.13 ps at func fast hold axi_rdata[105]: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - func and shift, corner, check
+     - before, release 1.1 (ps)
+     - first 1.2 run, route-23 (ps)
+     - release run, route-26 (ps)
+   * - slow setup
+     - +1.06 to +57.42
+     - -6.11 to +0.19
+     - -8.11 to -0.24
+   * - slow hold
+     - -15.29 to +311.23
+     - -8.62 to +0.12
+     - -8.62 to +0.12
+   * - typical setup
+     - +0.28 to +45.26
+     - -4.56 to +0.13
+     - -6.56 to -0.04
+   * - typical hold
+     - -10.98 to +229.09
+     - -6.62 to +0.00
+     - -6.62 to +0.00
+   * - fast setup
+     - -0.18 to +37.92
+     - -3.34 to +1.25
+     - -5.34 to -0.02
+   * - fast hold
+     - -9.16 to +185.09
+     - -5.33 to +0.13
+     - -5.33 to +0.13
+
+The shift mode gives the same rows as func on every run. The release 1.1
+column is the comparison of release 1.1's layouts and views near the top of
+this record.

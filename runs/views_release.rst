@@ -8,11 +8,81 @@ top was laid out again on the new views from its synthesis. The run record
 "Partition views against the flat run" gives the views' comparison with flat
 timing before and after.
 
-The run
--------
+The release run
+---------------
 
-The partitions were built from an empty build folder on a clean checkout of
-dddf4e5 (release 1.1's inputs, 01:14 to 02:33). ``make -j 3 signoff
+Release 1.2 is built from d866230, which added the late groups' allowance
+(the plan, "Hand-off timing views"). On a clean clone of it, with an empty
+build folder, ``make -j 3 signoff SIGNOFF_FLAGS=--record`` started at 08:32,
+23 minutes into a session:
+
+* pds_slice synthesised at 08:32 and reached its GDS at 09:38 (detailed
+  route 41 min 48 s on 6 threads); pds_seq at 09:50 (43 min 54 s). Their
+  sign-off runs and views followed.
+* The first make stopped at 09:56 in the top's synthesis, which could not
+  read ``build/views/pds_seq_ff.lib``: the top's synthesis waited for the
+  SS views alone, and each corner's view is written in a session of its own,
+  so it started while pds_seq's FF view was still being written. The
+  Makefile now waits for every corner (c6b010e, which changes nothing else).
+* The same make, in the same clone and folder, started again at 11:47 (the
+  session was held up in between). The stamps left every partition stage
+  as it was, and the views were complete. The top was synthesised at 11:47
+  and reached its GDS at 12:28.
+
+The partitions' and the top's DEF files are byte for byte those of route-18,
+route-19 and route-23: the 2 ps allowance moved no decision of the top's
+flow. The runs are named route-24 (pds_slice), route-25 (pds_seq) and
+route-26 (pds_top), and the sign-off runs signoff-28 to -30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - signoff-28 pds_slice
+     - SIGNOFF PASS, 28 passed; every figure equal to signoff-25
+   * - signoff-29 pds_seq
+     - SIGNOFF PASS, 28 passed; every figure equal to signoff-26
+   * - signoff-30 pds_top
+     - SIGNOFF OPEN on drc rule M4.W.3 alone (331 markers, the tool row), 28
+       passed; every figure equal to signoff-27: setup +66.4 ps at SS, hold
+       +4.9 ps at FF, +28.0 at SS, +13.3 at TT; port-register skew 46.9 ps;
+       clock-pin slew 33.1 ps; IR drop 0.606%; power 128.1 mW; 7,242 cells.
+       runs/signoff.csv unchanged by --record
+   * - flat timing, route-24 to route-26
+     - func: setup +20.1 / +212.3 / +266.8 ps at SS / TT / FF, hold +14.2 /
+       +14.3 / +4.2 ps; shift: hold +29.5 / +15.3 / +4.2 ps; all PASS
+   * - make view-arcs
+     - PASS at every level and corner (9 views)
+   * - make view-compare
+     - PASS: 38,724 endpoints, -8.62 to +0.13 ps (the run record "Partition
+       views against the flat run")
+   * - scan flush, reset X
+     - PASS at every level (27 chains, 27,453 flops; RTL and netlist)
+   * - layout checks, risk figures
+     - PASS; the risk figures equal route-23's line for line (only the
+       sessions' times differ)
+   * - make views-rebuilt
+     - still running in the make when this record was written; no result yet
+   * - make drc-nested-pins
+     - not yet run (it follows the checks in the make)
+   * - release bars, pds_slice
+     - FAIL on mutants alone (83.3% by the top's bench, the tool row), 28
+       passed
+   * - release bars, pds_seq
+     - PASS, 29 passed
+   * - release bars, pds_top
+     - still running when this record was written; no result yet
+
+The release bars ran beside the make, one level a run (``make
+release-bars-pds_slice``, ``-pds_seq`` and ``-pds_top``), on the same
+databases. The slice's bar counts the top's bench alone, as in tb/pending.
+
+The first release run
+---------------------
+
+Release 1.2 was first built from 44841c5. Its partitions were built from an
+empty build folder on a clean checkout of dddf4e5 (release 1.1's inputs, 01:14 to 02:33). ``make -j 3 signoff
 SIGNOFF_FLAGS=--record`` then ran in the same folder on each later commit.
 The stamps left every partition stage as it was and reran their views, both
 partitions' sign-off runs and the whole top.
@@ -53,8 +123,8 @@ the cells' own pins, and padding did not move the buffer. The aim of the
 step was a choice within the limit of 55.5 ps, so that register now keeps
 its place. We did not find why that gap gives the router no legal route.
 
-Results
--------
+Its results
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
