@@ -63,16 +63,19 @@ route-26 (pds_top), and the sign-off runs signoff-28 to -30.
      - PASS; the risk figures equal route-23's line for line (only the
        sessions' times differ)
    * - make views-rebuilt
-     - still running in the make when this record was written; no result yet
+     - PASS, 39 files identical when written a second time
    * - make drc-nested-pins
-     - not yet run (it follows the checks in the make)
+     - PASS, all 331 M4.W.3 markers on the M4 pins of the SRAMs inside the
+       partitions. The make ended with status 0 at 13:44
    * - release bars, pds_slice
      - FAIL on mutants alone (83.3% by the top's bench, the tool row), 28
        passed
    * - release bars, pds_seq
      - PASS, 29 passed
    * - release bars, pds_top
-     - still running when this record was written; no result yet
+     - FAIL on drc rule M4.W.3 (the tool row) and on levels, 28 passed:
+       levels reads the slice's release report, which fails on the slice's
+       mutant tool row
 
 The release bars ran beside the make, one level a run (``make
 release-bars-pds_slice``, ``-pds_seq`` and ``-pds_top``), on the same

@@ -119,7 +119,8 @@ Open:
   kit's fakeregfile; the extra bench tests/slice_gate_tb.sv catches both and
   stands in. On the release run `signoff run --release` (make
   release-bars-LEVEL) gave PASS at pds_seq, FAIL at pds_slice on this item
-  alone; at pds_top it was still running when this was written.
+  alone, and FAIL at pds_top on the M4.W.3 tool row and on levels, which
+  reads the slice's failing release report.
 - The 2 ps allowance on late output groups and the second early clock margin
   are found on the view comparison, not derived as bounds (the plan).
 - The sensor's power is counted twice in the top's IR and power figures (its
