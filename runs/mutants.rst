@@ -63,5 +63,14 @@ Survivors that remain, and why no test at the ports can show them:
   AR arbiter's priority (seq_arbiter.v): they change which engine goes first,
   whose order the specification leaves free.
 
+On the release run of d866230 we ran the slice's mutated bench, as sign-off
+built it for ``signoff run --release``, once more for the three slice
+survivors that do not touch a gate (port B against the second writeback slot,
+``in_mask[0]`` and ``port_b_bank == b`` for bank 1). Nine of the bench's
+tests (workload, random, conflicts, constants, config, misaligned,
+backpressure, launch_order and reset_core) ran with seeds 1 to 60, 1,620 runs
+in all. Every run ended BENCH PASS, so no seed of the locked bench
+reaches them, as the reasons above say.
+
 These are weaknesses of the bench only in the sense that performance and
 arbitration order are not checked where the specification leaves them open.
