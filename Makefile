@@ -127,6 +127,8 @@ checks: $(CHECKS) drc-nested-pins
 # RELEASE BARS
 # The sign-off command's release bars at every level, each in a folder of its own, on the databases that
 # make signoff left. make -j 3 release-bars runs the three side by side on 15 cores.
+# Start them only once make signoff has ended. The top's levels check takes a partition's release report
+# under build/signoff when one is there, so a partition's bar written beside the make decides the top's run.
 RELEASE_CORES_pds_top ?= 7
 .PHONY: release-bars $(foreach l,$(LEVELS),release-bars-$(l))
 release-bars: $(foreach l,$(LEVELS),release-bars-$(l))

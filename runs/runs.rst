@@ -840,6 +840,76 @@ The records below the table give the cause and the fix for each step.
      - 331 (M4.W.3, listed)
      - 7,242 cells
      - d866230; SIGNOFF OPEN on the tool row alone, figures equal to signoff-27; runs/signoff.csv unchanged by --record
+   * - route-27
+     - pds_slice
+     - release 1.2's uninterrupted run, from an empty build folder; detailed route 6 threads, 51 min 56 s
+     - as route-18
+     - 0
+     - as route-18
+     - 0
+     - 0 at the end
+     - 19,097 cells; DEF byte for byte route-18's
+     - d706b7e
+   * - route-28
+     - pds_seq
+     - release 1.2's uninterrupted run, from an empty build folder; detailed route 6 threads, 53 min 31 s
+     - as route-19
+     - 0
+     - as route-19
+     - 0
+     - 0 at the end
+     - 25,676 cells; DEF byte for byte route-19's
+     - d706b7e
+   * - route-29
+     - pds_top
+     - release 1.2's uninterrupted run, from synthesis on the views of route-27 and route-28; detailed route 12 threads, 15 min 13 s
+     - +66.37 by the repair's timer
+     - 0
+     - +5.01 fast by the repair's timer
+     - 0
+     - 0
+     - 7,242 cells; DEF byte for byte route-23's
+     - d706b7e
+   * - signoff-31
+     - pds_slice
+     - full sign-off run of route-27
+     - +32.2
+     - 0
+     - +4.2 fast
+     - 0
+     - 0
+     - 19,097 cells
+     - d706b7e; SIGNOFF PASS, figures equal to signoff-28; release bars FAIL on mutants alone (83.3%, tool row)
+   * - signoff-32
+     - pds_seq
+     - full sign-off run of route-28
+     - +20.1
+     - 0
+     - +8.4 fast
+     - 0
+     - 0
+     - 25,676 cells
+     - d706b7e; SIGNOFF PASS, figures equal to signoff-29; release bars PASS
+   * - signoff-33
+     - pds_top
+     - full sign-off run of route-29, within the make
+     - +66.4
+     - 0
+     - +4.9 fast
+     - 0
+     - 331 (M4.W.3, listed)
+     - 7,242 cells
+     - d706b7e; SIGNOFF FAIL on levels (it read the slice's release report, written beside the make) and OPEN on the tool row; figures equal to signoff-30
+   * - signoff-34
+     - pds_top
+     - full sign-off run of route-29 again, with the release reports moved out of build/signoff
+     - +66.4
+     - 0
+     - +4.9 fast
+     - 0
+     - 331 (M4.W.3, listed)
+     - 7,242 cells
+     - d706b7e; SIGNOFF OPEN on the tool row alone, levels reading both partitions' PASS; figures equal to signoff-30; runs/signoff.csv unchanged by --record
 
 Figures from the bench (``signoff run signoff/pds_top.toml --only
 lock,design,bench``, commit 03be699): load_cycles 70, fabric_stall_cycles 0,
