@@ -214,9 +214,18 @@ allowance.
 
 On the release run of d866230 (route-24 to route-26, whose layouts are those
 of route-18, route-19 and route-23), within ``make checks``, the views
-written by the flow give the same figures as the trial above::
+written by the flow give the same figures as the trial above, but for one
+line. The trial wrote only the partitions' views again, and kept pds_top's
+own views from before the allowance. With the flow's own views of pds_top,
+whose late groups carry the allowance too, the top port ``axi_arlen[2]``
+reads 728.346 ps of FF setup slack against 730.346 in the trial and 733.942
+flat, so the lowest fast setup figure is -5.60 ps there::
 
+    VIEW COMPARE func fast setup: 3227 endpoints, differences from -5.60 ps at axi_arlen[2] to -0.02 ps at task_data[7], 0 over 1 ps and 0 under -10 ps: PASS
     VIEW COMPARE: 38724 endpoints compared, differences from -8.62 ps at func slow hold axi_rready to +0.13 ps at func fast hold axi_rdata[105]: PASS
+
+The uninterrupted release run of d706b7e (route-27 to route-29) gave every
+VIEW COMPARE line of the release run of d866230 again.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +233,7 @@ written by the flow give the same figures as the trial above::
    * - func and shift, corner, check
      - before, release 1.1 (ps)
      - first 1.2 run, route-23 (ps)
-     - release run, route-26 (ps)
+     - release runs, route-26 and route-29 (ps)
    * - slow setup
      - +1.06 to +57.42
      - -6.11 to +0.19
@@ -244,7 +253,7 @@ written by the flow give the same figures as the trial above::
    * - fast setup
      - -0.18 to +37.92
      - -3.34 to +1.25
-     - -5.34 to -0.02
+     - -5.60 to -0.02
    * - fast hold
      - -9.16 to +185.09
      - -5.33 to +0.13
