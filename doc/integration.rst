@@ -10,8 +10,9 @@ in the interface specification and is not repeated here.
 
 Every figure names the run that made it. The timing views come from release
 1.2: the partitions of route-18 and route-19 with the top of route-23, which
-release 1.2's release run built again byte for byte as route-24 to route-26
-(the run record "Hand-off views: the release run"). The IR drops and the power come
+release 1.2's release runs built again byte for byte as route-24 to route-26
+and, in one make without a break, as route-27 to route-29 (the run record
+"Hand-off views: the release run"). The IR drops and the power come
 from release 1.1: route-18 (pds_slice), route-19 (pds_seq) and route-21
 (pds_top), with the sign-off runs signoff-22, signoff-23 and signoff-24 (the
 run record "Memory clock gating: the release run"), and were not read again
@@ -29,7 +30,7 @@ Hand-off views
 
 ``make handoff`` collects the views into build/handoff, one folder a level.
 The hand-off of release 1.2 is built from the databases of its release run,
-route-24 to route-26 (the same layouts as route-18, route-19 and route-23).
+route-27 to route-29 (the same layouts as route-18, route-19 and route-23).
 
 .. list-table::
    :header-rows: 1

@@ -8,10 +8,104 @@ top was laid out again on the new views from its synthesis. The run record
 "Partition views against the flat run" gives the views' comparison with flat
 timing before and after.
 
-The release run
----------------
+The release run without a break
+-------------------------------
 
-Release 1.2 is built from d866230, which added the late groups' allowance
+The release run of d866230 below was started a second time after a race in
+the Makefile. It was therefore repeated on d706b7e, whose build inputs are
+those of d866230 with the Makefile fix of c6b010e. On a clean clone, with an
+empty build folder, ``make -j 3 signoff SIGNOFF_FLAGS=--record`` started at
+15:13, two minutes into a session, and ran to its end without a restart:
+
+* pds_slice synthesised at 15:13 and reached its GDS at 16:23 (detailed
+  route 51 min 56 s on 6 threads), pds_seq at 16:33 (53 min 31 s). Their
+  sign-off runs and each corner's view followed, one session a corner.
+* The top was synthesised at 16:33, once every corner's views were written,
+  and reached its GDS at 17:20 (detailed route 15 min 13 s on 12 threads).
+* The top's sign-off run (signoff-33) and the checks ran side by side from
+  17:20. The make ended at 18:35 with status 2, from signoff-33 alone (see
+  below). Since its first step failed, the make's last step, make
+  drc-nested-pins, did not run. It was run on its own afterwards, on
+  signoff-33's markers.
+
+Every DEF file, netlist and partition database is byte for byte that of
+the run below (route-24 to route-26) and so of route-18, route-19 and
+route-23. The GDS files differ only in the time stamps of their library
+and structure records. The runs are
+named route-27 (pds_slice), route-28 (pds_seq) and route-29 (pds_top), and
+the sign-off runs signoff-31 to -34.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - signoff-31 pds_slice
+     - SIGNOFF PASS, 28 passed; every figure equal to signoff-28
+   * - signoff-32 pds_seq
+     - SIGNOFF PASS, 28 passed; every figure equal to signoff-29
+   * - signoff-33 pds_top, within the make
+     - SIGNOFF FAIL, 27 passed: levels failed on
+       ``build/signoff/release-pds_slice/report.json says FAIL``, and drc rule
+       M4.W.3 is open (331 markers, the tool row). Every figure equal to
+       signoff-30
+   * - signoff-34 pds_top, the same databases
+     - SIGNOFF OPEN on drc rule M4.W.3 alone (331 markers, the tool row), 28
+       passed, levels reading both partitions' PASS; every figure equal to
+       signoff-30: setup +66.4 ps at SS, hold +4.9 ps at FF, +28.0 at SS,
+       +13.3 at TT; port-register skew 46.9 ps; clock-pin slew 33.1 ps; IR
+       drop 0.606%; power 128.1 mW; 7,242 cells. runs/signoff.csv unchanged
+       by --record
+   * - flat timing, route-27 to route-29
+     - func: setup +20.1 / +212.3 / +266.8 ps at SS / TT / FF, hold +14.2 /
+       +14.3 / +4.2 ps; shift: hold +29.5 / +15.3 / +4.2 ps; all PASS, every
+       line equal to the run below
+   * - make view-arcs
+     - PASS at every level and corner (9 views)
+   * - make view-compare
+     - PASS: 38,724 endpoints, -8.62 to +0.13 ps, every line equal to the
+       run below
+   * - scan flush, reset X
+     - PASS at every level (27 chains, 27,453 flops; RTL and netlist)
+   * - layout checks, risk figures
+     - PASS; every CHECK and RISK line equal to the run below
+   * - make views-rebuilt
+     - PASS, 39 files identical when written a second time
+   * - make drc-nested-pins, after the make
+     - PASS, all 331 M4.W.3 markers on the M4 pins of the 9,466 SRAM pin
+       shapes inside the partitions
+   * - make handoff, after the make
+     - 38 files in build/handoff, each equal to the run below but for the
+       time stamps of the GDS records and the SPEF header's DATE
+   * - release bars, pds_slice
+     - FAIL on mutants alone (83.3%, 25 of 30 by the top's bench, the tool
+       row), 28 passed
+   * - release bars, pds_seq
+     - PASS, 29 passed
+   * - release bars, pds_top
+     - FAIL on drc rule M4.W.3 (331 markers, the tool row) and on levels, 28
+       passed: levels reads the slice's release report, which fails on the
+       slice's mutant tool row
+
+The partitions' release bars were started at 16:45, once their sign-off runs
+had ended, beside the top's layout. They write their reports under
+build/signoff, and the levels check of the top's sign-off run takes a
+partition's release report there when one is present. The top's run within
+the make (signoff-33) thus read the slice's failing release report, which
+fails on the slice's mutant tool row, and failed levels. With the two
+release reports moved out of build/signoff, ``signoff run
+signoff/pds_top.toml --record -j 8 --out build/signoff/pds_top-rerun`` on
+the same databases (signoff-34) ended OPEN on the tool row alone. The
+reports were then put back for the top's release bar. The Makefile's
+release-bars targets and the README now say that the release bars run after
+``make signoff`` has
+ended. The top's release bar ran from 18:31 to 19:05, after signoff-34,
+beside the make's last checks.
+
+The release run of d866230
+--------------------------
+
+Release 1.2 was built from d866230, which added the late groups' allowance
 (the plan, "Hand-off timing views"). On a clean clone of it, with an empty
 build folder, ``make -j 3 signoff SIGNOFF_FLAGS=--record`` started at 08:32,
 23 minutes into a session:
