@@ -127,13 +127,20 @@ checks: $(CHECKS) drc-nested-pins
 # RELEASE BARS
 # The sign-off command's release bars at every level, each in a folder of its own, on the databases that
 # make signoff left. make -j 3 release-bars runs the three side by side on 15 cores.
-# Start them only once make signoff has ended. The top's levels check takes a partition's release report
-# under build/signoff when one is there, so a partition's bar written beside the make decides the top's run.
+# They start only once the top's sign-off report is newer than its GDS (release-order). The top's levels
+# check takes a partition's release report under build/signoff when one is there, so a partition's bar
+# written beside the make would decide the top's run.
 RELEASE_CORES_pds_top ?= 7
-.PHONY: release-bars $(foreach l,$(LEVELS),release-bars-$(l))
+.PHONY: release-bars release-order $(foreach l,$(LEVELS),release-bars-$(l))
 release-bars: $(foreach l,$(LEVELS),release-bars-$(l))
 
-$(foreach l,$(LEVELS),release-bars-$(l)): release-bars-%:
+top_report := $(WORK)/signoff/pds_top/report.json
+top_gds := $(call results,pds_top)/6_final.gds
+release-order:
+	@test -f $(top_gds) -a -f $(top_report) -a $(top_report) -nt $(top_gds) || \
+		{ echo "release bars: $(top_report) is missing or older than $(top_gds); run them after make signoff has ended"; exit 1; }
+
+$(foreach l,$(LEVELS),release-bars-$(l)): release-bars-%: release-order
 	signoff run signoff/$*.toml --release -j $(or $(RELEASE_CORES_$*),$(SIGNOFF_CORES)) --out $(WORK)/signoff/release-$* \
 		> $(WORK)/signoff/release-$*.log 2>&1 && status=0 || status=$$?; tail -n 3 $(WORK)/signoff/release-$*.log; exit $$status
 

@@ -97,9 +97,10 @@ release reports moved out of build/signoff, ``signoff run
 signoff/pds_top.toml --record -j 8 --out build/signoff/pds_top-rerun`` on
 the same databases (signoff-34) ended OPEN on the tool row alone. The
 reports were then put back for the top's release bar. The Makefile's
-release-bars targets and the README now say that the release bars run after
-``make signoff`` has
-ended. The top's release bar ran from 18:31 to 19:05, after signoff-34,
+release-bars targets now wait for the top's sign-off report: they stop
+unless it is newer than the top's GDS (release-order, seen to stop with no
+report and with a GDS newer than the report, and to pass on this run's
+folder). The top's release bar ran from 18:31 to 19:05, after signoff-34,
 beside the make's last checks.
 
 The release run of d866230

@@ -149,7 +149,8 @@ uninterrupted run (confirm-1). Release 1.2's partitions are release 1.1's,
 built again from their commit's unchanged inputs. Run the release bars
 (`make release-bars-LEVEL`) only after `make signoff` has ended: the top's
 levels check takes a partition's release report under build/signoff when one
-is there.
+is there. The Makefile's release-order step stops the bars until the
+top's sign-off report is newer than its GDS.
 
 ## Layout of the repository
 
