@@ -11,7 +11,8 @@ in the interface specification and is not repeated here.
 Every figure names the run that made it. The timing views come from release
 1.2: the partitions of route-18 and route-19 with the top of route-23, which
 release 1.2's release runs built again byte for byte as route-24 to route-26
-and, in one make without a break, as route-27 to route-29 (the run record
+and, in one make without a break, as route-27 to route-29, and on a newly set
+up machine as route-30 to route-32 with every figure equal (the run record
 "Hand-off views: the release run"). The IR drops and the power come
 from release 1.1: route-18 (pds_slice), route-19 (pds_seq) and route-21
 (pds_top), with the sign-off runs signoff-22, signoff-23 and signoff-24 (the
@@ -30,7 +31,10 @@ Hand-off views
 
 ``make handoff`` collects the views into build/handoff, one folder a level.
 The hand-off of release 1.2 is built from the databases of its release run,
-route-27 to route-29 (the same layouts as route-18, route-19 and route-23).
+route-30 to route-32 (every figure that of route-18, route-19 and route-23).
+runs/handoff_sums.txt lists each file's SHA-256 over its content without time
+stamps, written by scripts/handoff_sums.py, so that a later build can be
+compared file by file.
 
 .. list-table::
    :header-rows: 1

@@ -72,5 +72,27 @@ backpressure, launch_order and reset_core) ran with seeds 1 to 60, 1,620 runs
 in all. Every run ended BENCH PASS, so no seed of the locked bench
 reaches them, as the reasons above say.
 
+That probe left out the fourth survivor of the release bar that touches no
+gate, the credit's slot bit (slice_wq.v, credit_slot_q[1] stuck at 1). On the
+release run of ba641c6 the slice's release bar left seven survivors: the
+shared_clock_enable and read_gate enables, port B against the second
+writeback slot, the credit's slot bit and ``in_mask[0]`` among all mutants
+(25 of 30 caught), and ``port_b_bank == b`` for bank 1 and
+``bank_clock_enable`` among the control mutants. scripts/mutant_seeds.sh runs
+one mutant of the bench that the release bar built over the same nine tests
+and seeds 1 to 60, and counts a run as a pass only when it prints BENCH PASS.
+It ran the four that touch no gate, the credit's slot bit included: 540 runs
+each, 2,160 in all, every one BENCH PASS::
+
+    MUTANT SEEDS 3: 540 runs, 540 pass, 0 caught
+    MUTANT SEEDS 11: 540 runs, 540 pass, 0 caught
+    MUTANT SEEDS 19: 540 runs, 540 pass, 0 caught
+    MUTANT SEEDS 100: 540 runs, 540 pass, 0 caught
+
+On mutant 0, which the bar catches, it reported 10 of 18 runs caught (seeds
+1 and 2) and exited with status 1. The three gate-enable survivors are caught
+by the extra bench tests/slice_gate_tb.sv, which the release bar does not
+count.
+
 These are weaknesses of the bench only in the sense that performance and
 arbitration order are not checked where the specification leaves them open.

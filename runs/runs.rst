@@ -910,6 +910,66 @@ The records below the table give the cause and the fix for each step.
      - 331 (M4.W.3, listed)
      - 7,242 cells
      - d706b7e; SIGNOFF OPEN on the tool row alone, levels reading both partitions' PASS; figures equal to signoff-30; runs/signoff.csv unchanged by --record
+   * - route-30
+     - pds_slice
+     - release 1.2's run without a break, from an empty build folder on a newly set up machine; detailed route 6 threads, 45 min 41 s
+     - as route-18
+     - 0
+     - as route-18
+     - 0
+     - 0 at the end
+     - 19,097 cells; every sign-off figure equal to route-27's
+     - ba641c6
+   * - route-31
+     - pds_seq
+     - release 1.2's run without a break, from an empty build folder on a newly set up machine; detailed route 6 threads, 47 min 38 s
+     - as route-19
+     - 0
+     - as route-19
+     - 0
+     - 0 at the end
+     - 25,676 cells; every sign-off figure equal to route-28's
+     - ba641c6
+   * - route-32
+     - pds_top
+     - release 1.2's run without a break, from synthesis on the views of route-30 and route-31; detailed route 12 threads, 13 min 32 s
+     - +66.37 by the repair's timer
+     - 0
+     - +5.01 fast by the repair's timer
+     - 0
+     - 0
+     - 7,242 cells; every sign-off figure equal to route-29's
+     - ba641c6
+   * - signoff-35
+     - pds_slice
+     - full sign-off run of route-30, within the make
+     - +32.2
+     - 0
+     - +4.2 fast
+     - 0
+     - 0
+     - 19,097 cells
+     - ba641c6; SIGNOFF PASS, figures equal to signoff-31; release bars FAIL on mutants alone (83.3%, tool row)
+   * - signoff-36
+     - pds_seq
+     - full sign-off run of route-31, within the make
+     - +20.1
+     - 0
+     - +8.4 fast
+     - 0
+     - 0
+     - 25,676 cells
+     - ba641c6; SIGNOFF PASS, figures equal to signoff-32; release bars PASS
+   * - signoff-37
+     - pds_top
+     - full sign-off run of route-32, within the make
+     - +66.4
+     - 0
+     - +4.9 fast
+     - 0
+     - 331 (M4.W.3, listed)
+     - 7,242 cells
+     - ba641c6; SIGNOFF OPEN on the tool row alone, levels reading both partitions' PASS; figures equal to signoff-34; runs/signoff.csv unchanged by --record; release bars FAIL on the M4.W.3 tool row and on levels, which reads the slice's release FAIL
 
 Figures from the bench (``signoff run signoff/pds_top.toml --only
 lock,design,bench``, commit 03be699): load_cycles 70, fabric_stall_cycles 0,

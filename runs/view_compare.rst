@@ -225,7 +225,8 @@ flat, so the lowest fast setup figure is -5.60 ps there::
     VIEW COMPARE: 38724 endpoints compared, differences from -8.62 ps at func slow hold axi_rready to +0.13 ps at func fast hold axi_rdata[105]: PASS
 
 The uninterrupted release run of d706b7e (route-27 to route-29) gave every
-VIEW COMPARE line of the release run of d866230 again.
+VIEW COMPARE line of the release run of d866230 again, and so did the release
+run of ba641c6 on a newly set up machine (route-30 to route-32).
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +234,7 @@ VIEW COMPARE line of the release run of d866230 again.
    * - func and shift, corner, check
      - before, release 1.1 (ps)
      - first 1.2 run, route-23 (ps)
-     - release runs, route-26 and route-29 (ps)
+     - release runs, route-26, route-29 and route-32 (ps)
    * - slow setup
      - +1.06 to +57.42
      - -6.11 to +0.19

@@ -8,8 +8,95 @@ top was laid out again on the new views from its synthesis. The run record
 "Partition views against the flat run" gives the views' comparison with flat
 timing before and after.
 
-The release run without a break
--------------------------------
+The release run of ba641c6
+--------------------------
+
+The machine was set up anew before this run, so no earlier build folder was
+at hand. On a clean clone of ba641c6, whose build inputs are those of
+d706b7e and d866230 (it adds only the Makefile's release-order step), with
+an empty build folder, ``make -j 3 signoff SIGNOFF_FLAGS=--record`` started
+at 19:41, a minute into a session, and ran to its end without a restart. It
+ended at 23:03 with status 0:
+
+* pds_slice synthesised at 19:41 and reached its GDS at 20:45 (detailed
+  route 45 min 41 s on 6 threads), pds_seq at 20:55 (47 min 38 s). Their
+  sign-off runs (signoff-35 and -36) and each corner's view followed, one
+  session a corner.
+* The top was synthesised at 20:55 and reached its GDS at 21:45 (detailed
+  route 13 min 32 s on 12 threads). Its repair after routing read +66.37 ps
+  of setup slack and +5.01 ps of fast hold, as on route-29.
+* The top's sign-off run (signoff-37) and the checks ran side by side from
+  21:45, and make drc-nested-pins ran last, within the make.
+
+The runs are named route-30 (pds_slice), route-31 (pds_seq) and route-32
+(pds_top). Since the earlier build folders were not on this machine, the
+layouts were compared with the earlier runs by their figures, not byte for
+byte: every sign-off figure (runs/signoff.csv was unchanged by --record),
+every own check's summary line and the lines that the run records quote are
+equal to those of the runs above. scripts/handoff_sums.py now writes a
+SHA-256 of each hand-off file over its content without time stamps
+(runs/handoff_sums.txt, from this run), so that a later build can be
+compared file by file; it stops on a GDS whose records don't parse and on a
+SPEF without exactly one date line, and was seen to do both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - signoff-35 pds_slice
+     - SIGNOFF PASS, 28 passed; every figure equal to signoff-31
+   * - signoff-36 pds_seq
+     - SIGNOFF PASS, 28 passed; every figure equal to signoff-32
+   * - signoff-37 pds_top, within the make
+     - SIGNOFF OPEN on drc rule M4.W.3 alone (331 markers, the tool row), 28
+       passed, levels reading both partitions' PASS; every figure equal to
+       signoff-34: setup +66.4 ps at SS, hold +4.9 ps at FF, +28.0 at SS,
+       +13.3 at TT; port-register skew 46.9 ps; clock-pin slew 33.1 ps; IR
+       drop 0.606%; power 128.1 mW; 7,242 cells
+   * - flat timing, route-30 to route-32
+     - func: setup +20.1 / +212.3 / +266.8 ps at SS / TT / FF, hold +14.2 /
+       +14.3 / +4.2 ps; shift: hold +29.5 / +15.3 / +4.2 ps; all PASS
+   * - make view-arcs
+     - PASS at every level and corner (9 views)
+   * - make view-compare
+     - PASS: 38,724 endpoints, -8.62 to +0.13 ps, every line equal to the
+       runs above
+   * - scan flush, reset X
+     - PASS at every level (27 chains, 27,453 flops; RTL and netlist)
+   * - layout checks, risk figures
+     - CHECK PASS at every level, with the figures of the README; 127 RISK
+       lines, of which every figure that the run record "Figures of the known
+       risks" quotes for release 1.2 is unchanged (the other lines were not
+       compared with an earlier run)
+   * - make views-rebuilt
+     - PASS, 39 files identical when written a second time
+   * - make drc-nested-pins, within the make
+     - PASS, all 331 M4.W.3 markers on the M4 pins of the 9,466 SRAM pin
+       shapes inside the partitions
+   * - make handoff, after the make
+     - 38 files in build/handoff; their sums, without time stamps, are
+       runs/handoff_sums.txt
+   * - release bars, pds_slice
+     - FAIL on mutants alone (83.3%, 25 of 30 by the top's bench, the tool
+       row), 28 passed; 23:05 to 23:17
+   * - release bars, pds_seq
+     - PASS, 29 passed; 23:05 to 23:17
+   * - release bars, pds_top
+     - FAIL on drc rule M4.W.3 (331 markers, the tool row) and on levels, 28
+       passed: levels reads the slice's release report, which fails on the
+       slice's mutant tool row; 23:17 to 23:51 on 7 cores
+
+The release bars ran only after the make had ended (make -j 2
+release-bars-pds_slice release-bars-pds_seq, then make release-bars-pds_top,
+then make handoff), so the top's sign-off run within the make read both
+partitions' sign-off PASS. The slice's release bar left the same seven
+survivors as before; scripts/mutant_seeds.sh ran the four that touch no gate
+over nine tests and seeds 1 to 60 on the bench that the bar built, and none
+was caught (the run record "Mutants and coverage").
+
+The release run of d706b7e
+--------------------------
 
 The release run of d866230 below was started a second time after a race in
 the Makefile. It was therefore repeated on d706b7e, whose build inputs are
