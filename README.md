@@ -136,7 +136,7 @@ release run built.
 |---|---|---|---|
 | 1.0 | e0b3755 (tag v1.0) | f7f4f69, the run record "The final run" | setup +25.5 / +16.9 / +44.7 ps, hold +5.3 / +4.5 / +4.0 ps, power 65.98 / 15.07 / 284.6 mW (slice / sequencer / top), top IR 1.31% VDD; signoff-16, -17, -18 |
 | 1.1 | ca8c457, with the top's port-register step of d5f8f23 (tag v1.1 on the commit that records the run) | the run record "Memory clock gating: the release run" | setup +32.2 / +20.1 / +27.2 ps, hold +4.2 / +8.4 / +5.8 ps, power 27.69 / 11.85 / 128.2 mW, top IR 0.607% VDD; signoff-22, -23, -24 |
-| 1.2 | ba641c6, in one make without a break that ended with status 0 (built before from 44841c5, whose views left one endpoint 1.25 ps optimistic; from d866230, whose make was started twice; and from d706b7e, whose top run read a partition's release report written beside it; the last three have the same build inputs) | the run record "Hand-off views: the release run" | setup +32.2 / +20.1 / +66.4 ps, hold +4.2 / +8.4 / +4.9 ps, power 27.69 / 11.85 / 128.1 mW, top IR 0.606%; signoff-35, -36, -37 |
+| 1.2 | ba641c6, in one make without a break that ended with status 0 (tag v1.2 on the commit that records the run; built before from 44841c5, whose views left one endpoint 1.25 ps optimistic; from d866230, whose make was started twice; and from d706b7e, whose top run read a partition's release report written beside it; the last three have the same build inputs) | the run record "Hand-off views: the release run" | setup +32.2 / +20.1 / +66.4 ps, hold +4.2 / +8.4 / +4.9 ps, power 27.69 / 11.85 / 128.1 mW, top IR 0.606%; signoff-35, -36, -37 |
 
 Each release stays buildable from its commit: check out e0b3755 (1.0),
 8fa819e (1.1) or the 1.2 commit above in a clone of its own, link its build/
