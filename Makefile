@@ -106,7 +106,8 @@ $(WORK)/murphi/%.log: $(WORK)/murphi/%
 # reports, so they start in a make of their own once the top is laid out, beside the top's sign-off run.
 # A failing check stops none of the others (-k). drc-nested-pins reads the markers of the top's sign-off
 # run, so it comes last.
-CHECKS := scan-flush reset-x flat-timing flat-timing-typical layout-checks views-rebuilt view-arcs view-compare risk-figures
+CHECKS := scan-flush reset-x flat-timing flat-timing-typical layout-checks views-rebuilt view-arcs view-compare risk-figures \
+	ideal-probe
 signoff: signoff-pds_slice signoff-pds_seq layout-pds_top
 	$(MAKE) --no-print-directory -k signoff-pds_top $(CHECKS)
 	$(MAKE) --no-print-directory drc-nested-pins
@@ -161,4 +162,30 @@ handoff: views-routed views-pds_top $(foreach l,$(LEVELS),$(call results,$(l))/6
 	cp views/thermal_sensor.lef views/thermal_sensor_ss.lib views/thermal_sensor_tt.lib views/thermal_sensor_ff.lib \
 		$(HANDOFF)/thermal_sensor/
 	python3 scripts/port_budgets.py $(foreach p,$(PARTITIONS),signoff/$(p).toml) > $(HANDOFF)/port_budgets.txt
+	cat $(foreach c,$(CORNERS),$(WORK)/pds_top/handoff/insertion_$(c).txt) > $(WORK)/pds_top/handoff/insertion.txt
+	python3 flow/common/ideal_latency.py --views $(WORK)/views --mean pds_top=$(WORK)/pds_top/handoff/insertion.txt \
+		--output $(HANDOFF)/pds_top/ideal_clock_latency.txt
 	ls -R $(HANDOFF)
+
+# IDEAL-CLOCK PROBE OF THE TOP
+# One session for each corner on the top's floorplan and placed databases: each partition's mean register
+# against the top's ideal registers as the timer sees it, and the cells by threshold voltage. The flow SDC
+# read with one corner's figures must place every partition within 5 ps at that corner. The stage's own
+# SDC carries the slow corner's figures for both corners of the flow, and must do so at SS; at TT and FF
+# its figures are reported.
+ideal_probe = FLOW_HOME=$(FLOW_HOME) CORNER=$(1) LABEL=$(2) SDC=$(3) DB=$(4) $(5) \
+	IDEAL_LATENCY=$(abspath $(WORK)/pds_top/ideal_latency.txt) \
+	MEANS='$(foreach p,$(PARTITIONS),$(p)=$(WORK)/$(p)/insertion.txt)' VIEWS=$(WORK)/views \
+	openroad -no_init -no_splash -threads 4 -exit scripts/ideal_clock_probe.tcl
+.PHONY: ideal-probe
+ideal-probe: $(WORK)/pds_top/ideal_latency.txt $(call results,pds_top)/3_place.odb
+	for stage in 2_floorplan 3_place; do for corner in ss tt ff; do \
+		$(call ideal_probe,$$corner,own-$$stage,constraints/pds_top_flow.sdc,$(call results,pds_top)/$$stage.odb,IDEAL_LATENCY_CORNER=$$corner) \
+			> $(WORK)/pds_top/ideal_probe_own_$${stage}_$$corner.log 2>&1 || exit 1; \
+		$(call ideal_probe,$$corner,$$stage,$(call results,pds_top)/$$stage.sdc,$(call results,pds_top)/$$stage.odb) \
+			> $(WORK)/pds_top/ideal_probe_$${stage}_$$corner.log 2>&1 || exit 1; \
+		grep -h 'IDEAL PROBE [a-z0-9_-]* [a-z]* [A-Z]*:\|IDEAL PROBE:' $(WORK)/pds_top/ideal_probe_own_$${stage}_$$corner.log \
+			$(WORK)/pds_top/ideal_probe_$${stage}_$$corner.log; \
+	done; done
+	! grep -h 'IDEAL PROBE .* FAIL' $(foreach s,2_floorplan 3_place,$(foreach c,ss tt ff,$(WORK)/pds_top/ideal_probe_own_$(s)_$(c).log) \
+		$(WORK)/pds_top/ideal_probe_$(s)_ss.log)

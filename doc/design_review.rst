@@ -349,3 +349,73 @@ These came with the hand-off timing views of release 1.2.
        timing with its 5% in, and compared with the flat top at its ports
        against the clock pin in both sessions.
      - the top_port endpoints of make view-compare; make view-arcs
+
+These came with the area and power recovery of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A latency on a partition clock pin adds to the view's clock-tree
+       path, so a pin set early by the partition's mean would move its mean
+       register further from the top's ideal registers. The timer also reads
+       that path at the slew it computes on the pin, which before the tree
+       is 2.5 to 3.2 ns on the unbuffered clock net against the tables' 80 ps
+       at most, and the extrapolated path (656.1 ps for the slice at SS) is
+       what put the mean register at -412.3 ps in 1.2.
+     - high
+     - While the clock is ideal only, every stage gives the partition clock
+       pins the ideal clock's transition (0 ps), and the flow SDC sets each
+       pin's late latency to the view's max_clock_tree_path less the mean
+       and its early latency to min_clock_tree_path less the mean, read at
+       that transition. The tree step removes both.
+     - make ideal-probe (each partition's mean register within 5 ps of the
+       top's ideal registers; fails on the 1.2 SDC); the top's SLVT share
+   * - A2
+     - The only gap near the north band's centre is the 1.15 um back gap
+       between banks 1 and 2, where 1.1's global route overflowed on the
+       band's clock net.
+     - medium
+     - The band's trunk crosses the row in bank 2's channel (5.03 um, the
+       channel nearest the clock port, where the register tree already
+       crosses), as a straight two-pin wire with a double-width,
+       double-spacing rule between two buffers whose sites are kept free
+       from the floorplan on. No macro moves. The memory clock gates tap no
+       net at or below the trunk.
+     - scripts/grt_hold_probe.tcl (the band's mean on both estimates, the
+       trunk's route against its pins); the slice's overflow and setup at
+       global route; the floorplan checks
+   * - A3
+     - Holding the band's mean does not bound the port-register skew: in 1.1
+       u_wbpipe spanned -2.8 to +26.7 ps at FF around a band mean of +0.3 ps.
+     - medium
+     - The slice's tree hook moves each port register later than 20 ps at SS
+       or FF up one tree level and delays each one earlier than -20 ps, and
+       the repair at global route reads the SDC again, so that the budgets
+       count from the register nearest the mean on that estimate.
+     - the tree step's port register lines (FLW-1008); the reference
+       register in scripts/grt_hold_probe.tcl; port-register skew at
+       sign-off, SS and FF
+   * - A4
+     - The top's power carried the sensor twice, once from its Liberty and
+       once as the locked limits' macro figure, and zeroing the Liberty
+       would take the specification's 2 mA out of the hand-off view.
+     - medium
+     - The sensor's Liberty keeps the 2 mA, the locked limits drop the macro
+       figure, and release 1.2's top power is restated without it.
+     - the top's sign-off power report (the sensor once, at 1.4 mW); IR at
+       the sensor's pins
+   * - A5
+     - An integrator's ideal-clock stages take pds_top's clock-tree path
+       values at its pin and see the same false misses as the top did.
+     - medium
+     - The integration note gives pds_top's per-corner pin latencies for
+       those stages, built as in A1, with the reason.
+     - the integration note's table against pds_top's views and mean
+       arrival on the release run

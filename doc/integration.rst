@@ -256,6 +256,57 @@ The views agree with flat timing within -10 to +1 ps at every boundary
 endpoint (the run record "Partition views against the flat run"), so a
 boundary path can be judged on them.
 
+Ideal-clock stages
+~~~~~~~~~~~~~~~~~~
+
+Before its tree is built, a timer with an ideal clock takes a macro's
+clock-tree path (``min_clock_tree_path`` for setup into it,
+``max_clock_tree_path`` for hold) at the macro's clock pin, so it puts the
+macro's earliest or latest register level with the ideal registers, not its
+mean one. It also reads those tables at the slew that it computes on the pin,
+which on an unbuffered clock net is far beyond the tables' 80 ps, and the
+extrapolated value can be hundreds of ps off. In release 1.2 this put the
+slices' mean register 412.3 ps before the top's own ideal registers at SS,
+and the top's placement repair mended setup misses that the routed design
+does not have (759 cells to SLVT).
+
+For its own ideal-clock stages the top therefore gives each partition clock
+pin a transition of 0 ps (``set_assigned_transition``, on every stage before
+the tree) and a late latency of the view's ``max_clock_tree_path`` less the
+partition's mean register arrival and an early latency of
+``min_clock_tree_path`` less the mean, both read at 0 ps. The mean register
+then stands level with the ideal registers. Once the tree is built no latency
+is set, since a pin with a latency is timed as ideal.
+
+A chip whose own ideal-clock stages time pds_top should do the same on each
+instance's ``clk`` pin. The hand-off holds the figures, written from pds_top's
+views and its mean register arrival
+(pds_top/ideal_clock_latency.txt, by flow/common/ideal_latency.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pds_top ``clk``, release 1.2 views (route-32)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - late latency (``max_clock_tree_path`` at 0 ps less the mean)
+     - +76.9
+     - +63.8
+     - +55.6
+   * - early latency (``min_clock_tree_path`` at 0 ps less the mean)
+     - -283.6
+     - -197.7
+     - -148.0
+   * - mean register arrival
+     - 485.2
+     - 354.8
+     - 279.7
+
+A timer that cannot set a latency per corner should take the corner whose
+setup its ideal-clock stages repair, as the top takes SS. ``sensor_clk``
+reaches only the sensor domain's own few registers and needs no such figure.
+
 ``clk`` and ``sensor_clk`` are asynchronous. Only the sensor interface crosses
 between them, by request and acknowledge handshakes through two-stage
 synchronizers with the data held until the acknowledge. The sign-off crossing

@@ -422,6 +422,28 @@ delay, so that the registers on both sides of every partition boundary see the
 same arrival. The memories' clock gates are tapped onto the register tree, not
 onto a separate macro tree.
 
+In the slice the clock pin is at the centre of the south edge, and the
+registers north of the macro row (u_rda, u_rdb and u_wbpipe) face the
+execution cluster's ports. Since release 1.3 they hang on a branch of their
+own, a trunk that crosses the row in bank 2's channel, the channel nearest the
+clock pin, where the register tree's own channel buffers already stand. One
+buffer stands at each mouth of the channel, at sites kept free of logic from
+the floorplan on, so the trunk is a straight two-pin wire of about 31 um on M5
+with a double-width, double-spacing rule, which the tree step, the global
+route and the detailed route all take the same way. The buffers feed every
+clock load north of the row whose net started south of it, and the trunk's
+feed is chosen on the tree so that the band's mean arrival comes nearest the
+registers' mean at SS and FF. The memory clock gates tap no net at or below
+the trunk. After the trunk the tree hook holds each port register within
+20 ps of the mean at SS and FF, moving a late one up one tree level and
+delaying an early one by a buffer.
+
+While the top's clock is ideal, every stage before its tree gives the
+partition clock pins a transition of 0 ps and the latencies that put each
+partition's mean register level with the top's ideal registers (the
+integration notes, section Ideal-clock stages). The tree step removes the
+latencies.
+
 Memory clock gating
 ~~~~~~~~~~~~~~~~~~~
 

@@ -40,7 +40,7 @@ $(WORK)/stamps/%.sha1: % FORCE
 # Inputs of each stage. The configuration is read by every stage, so a change to it starts again from synthesis.
 verilog_files = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/print.mk CONFIG=flow/$(1)/config.mk VAR=VERILOG_FILES)
 synth_inputs = $(call verilog_files,$(1)) $(wildcard flow/$(1)/config.mk flow/$(1)/size.mk constraints/$(1)_*.sdc)
-place_inputs = $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pdn.tcl) \
+place_inputs = $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/crossing.tcl flow/$(1)/post_pdn.tcl flow/$(1)/pdn.tcl flow/$(1)/ideal_pins.tcl) \
 	$(addprefix flow/common/,scan_swap.tcl macro_gates.tcl pins.tcl macros.tcl check_supply.tcl scan_stitch.tcl repair_setup.tcl) \
 	$(if $(filter $(1),$(PARTITIONS)),flow/common/pdn_partition.tcl)
 
@@ -138,3 +138,24 @@ ci-pds_slice:
 	$(call orfs,pds_slice) $(call results,pds_slice)/3_3_place_gp.odb
 	$(call logged,$(WORK)/pds_slice/ci_constraints.log,LEVEL=pds_slice STAGE=3_3_place_gp $(openroad) flow/common/check_constraints.tcl)
 	$(call logged,$(WORK)/pds_slice/ci_floorplan.log,LEVEL=pds_slice STAGE=3_3_place_gp $(openroad) scripts/check_floorplan.tcl)
+
+# IDEAL-CLOCK LATENCIES OF THE TOP
+# The top's SDC reads the partitions' clock pin latencies when synthesis writes its SDC, and later stages
+# copy them from there, so the figures are an input of the top's synthesis.
+ideal_latency := $(WORK)/pds_top/ideal_latency.txt
+ifeq ($(TOP_VIEWS),routed)
+ideal_latency_inputs := $(foreach p,$(PARTITIONS),$(WORK)/views/$(p)_ss.lib $(WORK)/views/$(p)_tt.lib $(WORK)/views/$(p)_ff.lib $(WORK)/$(p)/insertion.txt)
+ideal_latency_means := $(foreach p,$(PARTITIONS),--mean $(p)=$(WORK)/$(p)/insertion.txt)
+ideal_latency_views := $(WORK)/views
+else
+ideal_latency_inputs := $(foreach p,$(PARTITIONS),$(foreach c,$(CORNERS),$(WORK)/toproute/views/$(p)_$(c).lib) $(WORK)/toproute/views/insertion_$(p).txt)
+ideal_latency_means := $(foreach p,$(PARTITIONS),--mean $(p)=$(WORK)/toproute/views/insertion_$(p).txt)
+ideal_latency_views := $(WORK)/toproute/views
+endif
+
+$(ideal_latency): $(ideal_latency_inputs) $(call stamps,flow/common/ideal_latency.py)
+	mkdir -p $(@D)
+	python3 flow/common/ideal_latency.py --views $(ideal_latency_views) $(ideal_latency_means) --output $@
+
+$(call results,pds_top)/1_synth.odb: $(call stamps,$(ideal_latency))
+$(call results,pds_top)/1_synth.odb: export IDEAL_LATENCY = $(abspath $(ideal_latency))

@@ -4,10 +4,12 @@
 # reaches back into synthesis.
 
 PYTHON_EXE ?= python3
-route_scripts = flow/common/route_summary.tcl flow/common/route_global.tcl
+route_scripts = flow/common/route_summary.tcl flow/common/route_global.tcl flow/common/route_global_pre.tcl
 tree_scripts = flow/common/cts_detach.tcl flow/common/cts_attach.tcl flow/common/scan_reorder.tcl \
-	flow/common/cts_hold.tcl flow/common/route_summary.tcl flow/common/macro_gates.tcl flow/common/clock_orphans.tcl
-tree_scripts_pds_slice = flow/pds_slice/post_cts.tcl flow/common/clock_leaves.tcl
+	flow/common/cts_hold.tcl flow/common/route_summary.tcl flow/common/macro_gates.tcl flow/common/clock_orphans.tcl \
+	flow/common/clock_nets.tcl
+tree_scripts_pds_slice = flow/pds_slice/post_cts.tcl flow/common/clock_leaves.tcl flow/pds_slice/north_trunk.tcl \
+	flow/pds_slice/crossing.tcl flow/common/port_registers.tcl
 orfs_logs = $(WORK)/$(1)/logs/asap7/$(1)/base
 orfs_reports = $(WORK)/$(1)/reports/asap7/$(1)/base
 # The macros' Liberty views at the slow and the fast corner, for the repair after routing. The SRAMs have
@@ -106,7 +108,8 @@ $(WORK)/$(1)/insertion.txt: $(foreach c,$(CORNERS),$(WORK)/views/$(1)_$(c).lib)
 picture-$(1): runs/$(1).png
 
 runs/$(1).png: $(call results,$(1))/6_final.gds $(call stamps,flow/common/layout_picture.py)
-	klayout -zz -r flow/common/layout_picture.py -rd gds=$$< -rd png=$$@ -rd width=800
+	klayout -zz -r flow/common/layout_picture.py -rd gds=$$< -rd png=$$@ -rd width=800 \
+		$$(if $$(wildcard $(call orfs_reports,$(1))/north_trunk.txt),-rd mark="$$$$(cat $(call orfs_reports,$(1))/north_trunk.txt)")
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call view_rules,$(p))))
 

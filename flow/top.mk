@@ -60,7 +60,7 @@ gds-pds_top: $(top_results)/6_final.gds
 
 $(top_results)/4_cts.odb: $(top_results)/3_place.odb $(top_view_inputs) \
 		$(call stamps,flow/pds_top/cts.tcl flow/pds_top/post_cts.tcl flow/pds_top/scan_ends.tcl flow/common/cts_hold.tcl \
-		flow/common/route_summary.tcl flow/common/clock_leaves.tcl)
+		flow/common/route_summary.tcl flow/common/clock_leaves.tcl flow/common/clock_nets.tcl flow/common/port_registers.tcl)
 	$(top_orfs) do-cts
 	cat $(top_reports)/4_partition_clock.txt $(top_reports)/4_tree_timing.txt $(top_reports)/4_cts_timing.txt
 
@@ -89,7 +89,8 @@ $(WORK)/pds_top/eco/5_3_fillcell.spef: $(top_results)/5_3_fillcell.odb $(call st
 # mean at most, in steps of one BUFx2 (about 17 ps at SS). An aim of 30 ps put a delay buffer into a filler
 # gap beside u_wnet.seq_credit_slot[14] whose six router markers no reroute cleared.
 $(top_results)/5_4_eco.odb: $(WORK)/pds_top/eco/5_3_fillcell.spef \
-		$(call stamps,flow/common/route_eco.tcl flow/common/clock_orphans.tcl flow/pds_top/port_skew_eco.tcl flow/pds_top/eco_access.tcl) $(top_view_inputs)
+		$(call stamps,flow/common/route_eco.tcl flow/common/clock_orphans.tcl flow/pds_top/port_skew_eco.tcl flow/pds_top/eco_access.tcl \
+		flow/common/port_registers.tcl) $(top_view_inputs)
 	$(call logged,$(WORK)/pds_top/eco/eco.log,LEVEL=pds_top \
 		VIEWS_SLOW='views/thermal_sensor_ss.lib $(foreach p,$(PARTITIONS),$(top_views)/$(p)_ss.lib)' \
 		VIEWS_FAST='views/thermal_sensor_ff.lib $(foreach p,$(PARTITIONS),$(top_views)/$(p)_ff.lib)' \

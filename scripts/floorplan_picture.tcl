@@ -39,6 +39,7 @@ rect 0 0 $die_width $die_height {fill="white" stroke="black" stroke-width="2"}
 # PARTITIONS AND THEIR MEMORIES
 # Each partition's memories come from its own routed database, placed by the instance's orientation.
 set memories {}
+set trunks {}
 foreach level {pds_slice pds_seq} {
   set database [odb::dbDatabase_create]
   odb::read_db $database [apply $results $level]
@@ -49,6 +50,17 @@ foreach level {pds_slice pds_seq} {
     }
   }
   dict set memories $level $boxes
+
+  # the slice's clock trunk across its macro row, between its two buffers
+  set ends {}
+  foreach name {clk_north_south clk_north_north} {
+    set inst [[[$database getChip] getBlock] findInst $name]
+    if {$inst ne "NULL"} {
+      lassign [box_um [$inst getBBox]] b0 c0 b1 c1
+      lappend ends [expr {($b0 + $b1) / 2}] [expr {($c0 + $c1) / 2}]
+    }
+  }
+  dict set trunks $level $ends
 }
 
 set counts {}
@@ -80,6 +92,18 @@ foreach inst [$block getInsts] {
     rect [expr {$x0 + $m0}] [expr {$y0 + $n0}] [expr {$x0 + $m1}] [expr {$y0 + $n1}] {fill="#7a9e3b" stroke="#4d6b1e"}
     dict incr counts sram
   }
+  if {[llength [dict get $trunks $name]] == 4} {
+    lassign [dict get $trunks $name] m0 n0 m1 n1
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $m0}] [expr {$width - $m1}]] m0 m1
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $n0}] [expr {$height - $n1}]] n0 n1
+    }
+    rect [expr {$x0 + min($m0, $m1) - 0.75}] [expr {$y0 + min($n0, $n1)}] [expr {$x0 + max($m0, $m1) + 0.75}] \
+      [expr {$y0 + max($n0, $n1)}] {fill="#d01010"}
+    dict incr counts trunk
+  }
   label [expr {($x0 + $x1) / 2}] [expr {$y0 + 14}] [$inst getName]
   dict incr counts partition
 }
@@ -94,8 +118,9 @@ foreach obstruction [$block getObstructions] {
 
 # KEY
 puts $output [format {<text x="10" y="%.1f" font-size="13">%s</text>} [expr {$die_height * $scale + 34}] \
-  [format "%.3f x %.3f um: %d partitions, %d SRAMs (green), the sensor (orange) with its 4 um halo, M7 bands kept for the fabric (blue)" \
-  $die_width $die_height [dict get $counts partition] [dict get $counts sram]]]
+  [format "%.3f x %.3f um: %d partitions, %d SRAMs (green), %d slice clock trunks across the macro row (red), the sensor (orange) with its 4 um halo, M7 bands kept for the fabric (blue)" \
+  $die_width $die_height [dict get $counts partition] [dict get $counts sram] \
+  [expr {[dict exists $counts trunk] ? [dict get $counts trunk] : 0}]]]
 puts $output {</svg>}
 close $output
 puts "$::env(OUTPUT): [dict get $counts partition] partitions, [dict get $counts sram] SRAMs, [dict get $counts sensor] sensor"

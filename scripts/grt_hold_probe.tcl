@@ -229,13 +229,22 @@ proc estimate_figures {} {
   dict set figures reference [expr {[arrival $reference] - $mean}]
   dict set figures nearest [get_full_name [lindex [at_mean_arrival clk] end]]
 
-  # register groups and branches
+  # register groups and branches, and the band of registers north of the macro row
+  set row_top -inf
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+  }
   set groups [dict create]
   dict for {pin times} $pins {
     set offset [expr {[lindex $times 1] * 1e12 - $mean}]
     set inst [sta::sta_to_db_inst [$pin instance]]
     dict lappend groups "group [register_group [get_full_name [$pin instance]]]" $offset
     dict lappend groups "branch [register_branch $inst]" $offset
+    if {[lindex [$inst getLocation] 1] > $row_top} {
+      dict lappend groups "band north of the macro row" $offset
+    }
   }
   dict for {group offsets} $groups {
     dict set figures group $group [list [llength $offsets] [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] \

@@ -9,9 +9,6 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw = { thermal_sensor = 1.4 }
-
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]

@@ -6,21 +6,14 @@
 # no nearer leaf (a gated write-queue entry with one bit placed apart), the far registers get a copy of
 # their leaf buffer beside them, fed from the same net.
 
-proc ::leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
+source flow/common/clock_nets.tcl
 
 # The net where the buffers above a leaf end (a port's or a clock gate's output), and their count.
 proc ::leaf_tree {buffer} {
   set depth 0
   set net [[$buffer findITerm A] getNet]
   while {$net ne "NULL" && $depth < 64} {
-    set driver [::leaf_driver $net]
+    set driver [::net_driver $net]
     if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
       break
     }
@@ -39,7 +32,7 @@ proc ::move_far_sinks {reach} {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    set driver [::leaf_driver $net]
+    set driver [::net_driver $net]
     if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
       continue
     }

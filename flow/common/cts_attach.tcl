@@ -1,13 +1,6 @@
 source flow/common/route_summary.tcl
 
-proc ::net_driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
+source flow/common/clock_nets.tcl
 
 # Taps for a macro buffer near a leaf buffer of the tree: the leaf's own net, read at its output, then
 # each net from the one that feeds it up to the clock port's net, read at the tree buffer it feeds.
@@ -16,7 +9,7 @@ proc ::feed_chain {leaf} {
   set buffer $leaf
   while {$buffer ne "NULL" && [regexp {^BUF} [[$buffer getMaster] getName]]} {
     lappend chain [list [[$buffer findITerm A] getNet] [$buffer getName]/A]
-    set buffer [::net_driver_inst [[$buffer findITerm A] getNet]]
+    set buffer [::net_driver [[$buffer findITerm A] getNet]]
   }
   return $chain
 }
@@ -71,6 +64,9 @@ proc ::open_clock_pins {} {
 # buffer drives the macro's clock pins: the gate alone would drive them with an edge past the clock-pin
 # slew limit. The two pins load that buffer like a hundred flops, which costs about two tree levels.
 set dbu [$block getDbUnitsPerMicron]
+# The slice's north trunk (flow/pds_slice/north_trunk.tcl) and what hangs below it are no tap: the gates
+# stay off the trunk.
+set trunk_nets [expr {[info exists ::trunk_nets] ? $::trunk_nets : {}}]
 set leaves {}
 foreach root_name $root_names {
   set pending [list [[$block findBTerm $root_name] getNet]]
@@ -84,14 +80,14 @@ foreach root_name $root_names {
         continue
       } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
         set next [[$inst findITerm Y] getNet]
-        if {$next ne "NULL"} {
+        if {$next ne "NULL" && [$next getName] ni $trunk_nets} {
           lappend pending $next
         }
       } elseif {![regexp {^ICG} [[$inst getMaster] getName]]} {
         incr sinks
       }
     }
-    set driver [::net_driver_inst $net]
+    set driver [::net_driver $net]
     if {$sinks > 0 && $driver ne "NULL"} {
       lappend leaves $driver
     }

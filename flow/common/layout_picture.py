@@ -1,4 +1,4 @@
-# Run as: klayout -zz -r flow/common/layout_picture.py -rd gds=GDS -rd png=PNG [-rd width=800]
+# Run as: klayout -zz -r flow/common/layout_picture.py -rd gds=GDS -rd png=PNG [-rd width=800] [-rd mark="X1 Y1 X2 Y2"]
 import pya
 
 width = int(globals().get("width", "800"))
@@ -38,5 +38,17 @@ box = view.cellview(index).cell.bbox()
 height = max(1, round(width * box.height() / box.width()))
 view.zoom_box(box.to_dtype(layout.dbu))
 view.max_hier()
+
+# MARK
+# An outline in um, such as the slice's clock trunk across the macro row.
+if globals().get("mark"):
+    x1, y1, x2, y2 = (float(word) for word in mark.split())
+    marker = pya.Marker(view)
+    marker.set(pya.DBox(x1, y1, x2, y2))
+    marker.color = 0xd01010
+    marker.frame_color = 0xd01010
+    marker.line_width = 3
+    marker.dither_pattern = 1
+
 view.save_image(png, width, height)
 print(f"{png}: {width} x {height} px of {box.width() * layout.dbu:.1f} x {box.height() * layout.dbu:.1f} um")

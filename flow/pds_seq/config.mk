@@ -73,4 +73,6 @@ export HOLD_SLACK_MARGIN = 12
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
+# The repair at global route counts the port budgets from the mean on its own estimate.
+export PRE_GLOBAL_ROUTE_TCL = flow/common/route_global_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/route_global.tcl

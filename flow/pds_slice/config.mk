@@ -29,7 +29,7 @@ export MACRO_PLACEMENT_TCL = flow/pds_slice/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = flow/common/pdn_partition.tcl
-export POST_PDN_TCL = flow/common/check_supply.tcl
+export POST_PDN_TCL = flow/pds_slice/post_pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
@@ -72,4 +72,6 @@ export HOLD_SLACK_MARGIN = 12
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
+# The repair at global route counts the port budgets from the mean on its own estimate.
+export PRE_GLOBAL_ROUTE_TCL = flow/common/route_global_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/route_global.tcl

@@ -34,6 +34,8 @@ export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
 include flow/pds_top/size.mk
+# The partition clock pins' slew for the stages that time the ideal clock (flow/pds_top/ideal_pins.tcl).
+export PRE_FLOORPLAN_TCL = flow/pds_top/ideal_pins.tcl
 export POST_FLOORPLAN_TCL = flow/pds_top/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -47,7 +49,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = flow/pds_top/ideal_pins.tcl
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL = flow/pds_top/ideal_pins.tcl
 export POST_RESIZE_TCL = flow/common/repair_setup.tcl
 export SCAN_PLAN = clk {24 25} sensor_clk {26}
 export TNS_END_PERCENT = 100

@@ -21,3 +21,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 972 "[llength $::partition_clock_pins] partition clock pins taken off clk before the tree"
+
+# IDEAL-CLOCK LATENCIES
+# The latencies that the SDC set on the partition clock pins while the clock was ideal came along in the
+# placed SDC, and a pin with a latency would stay ideal under the tree.
+set partition_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == pds_slice || ref_name == pds_seq" *] -filter "lib_pin_name == clk"]
+if {[llength $partition_clock_pins] != 5} {
+  utl::error FLW 1012 "[llength $partition_clock_pins] partition clock pins found, expected 5"
+}
+unset_clock_latency $partition_clock_pins

@@ -10,46 +10,15 @@ set step $::env(PORT_ECO_STEP)
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # Registers that an input port reaches, or that reach an output port, through standard cells alone, as
-# the tree step finds them (flow/pds_top/post_cts.tcl).
-set port_registers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(scan_en|clk|sensor_clk)$} [$bterm getName]]} {
-    continue
-  }
-  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-  set nets [list $net]
-  set seen [dict create [$net getName] 1]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach current $nets {
-      foreach iterm [$current getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {$output != [$iterm isOutputSignal] || [$master isBlock] || [regexp {^ICG} [$master getName]]} {
-          continue
-        }
-        if {[regexp {^(DFF|SDF)} [$master getName]]} {
-          dict set port_registers [[$iterm getInst] getName] [[$iterm getInst] findITerm CLK]
-          continue
-        }
-        foreach other [[$iterm getInst] getITerms] {
-          set other_net [$other getNet]
-          if {$output != [$other isOutputSignal] && $other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL"
-              && ![dict exists $seen [$other_net getName]]} {
-            dict set seen [$other_net getName] 1
-            lappend next $other_net
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-}
+# the tree step finds them.
+source flow/common/port_registers.tcl
+set port_registers [::port_register_clock_pins {^(scan_en|clk|sensor_clk)$}]
 
 set mean [mean_clock_arrival clk slow]
 set delayed 0
 set offsets {}
-dict for {name clock_pin} $port_registers {
+foreach clock_pin $port_registers {
+  set name [[$clock_pin getInst] getName]
   set pin [sta::find_pin "$name/CLK"]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $times clk slow]} {
@@ -84,7 +53,7 @@ dict for {name clock_pin} $port_registers {
   utl::info FLW 972 [format "%s %.1f ps early at SS: %d delay buffers in front of its clock pin" $name $offset $count]
 }
 utl::info FLW 973 [format "%d port registers, slow-corner offsets %.1f to %.1f ps from the mean %.1f ps before the step; %d delay buffers" \
-  [dict size $port_registers] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $delayed]
+  [llength $port_registers] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $delayed]
 
 # The router runs again where it stops on a pin without an access point or ends with violations
 # (flow/pds_top/eco_access.tcl).

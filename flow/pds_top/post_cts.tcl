@@ -23,17 +23,7 @@ foreach iterm $::partition_clock_pins {
   dict set ::insertion [[$iterm getInst] getName] fast [dict get $figures ff]
 }
 
-proc ::clock_buffer {name master input x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
+source flow/common/clock_nets.tcl
 
 # A buffer between a net and the given loads, next to the first of them.
 proc ::delay_before {name master net loads} {
@@ -178,110 +168,11 @@ foreach iterm $::partition_clock_pins {
 }
 
 # PORT REGISTERS
-# The specification holds the registers on port paths within 5% of the period of the registers' mean
-# clock arrival at every corner. A late one moves its clock pin up one buffer of the tree; an early one
-# gets a delay buffer in front of it. The aim is 30 ps, which leaves room for the routed wires.
-# Registers reached from an input port, or reaching an output port, through standard cells alone.
-proc ::port_register_clock_pins {} {
-  set block [ord::get_db_block]
-  set registers {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(scan_en|clk|sensor_clk)$} $name]} {
-      continue
-    }
-    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-    set nets [list $net]
-    set seen [dict create [$net getName] 1]
-    while {[llength $nets] > 0} {
-      set next {}
-      foreach current $nets {
-        foreach iterm [$current getITerms] {
-          if {$output != [$iterm isOutputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          if {[$master isBlock]} {
-            continue
-          }
-          if {[regexp {^(DFF|SDF)} [$master getName]]} {
-            dict set registers [$inst getName] [$inst findITerm CLK]
-            continue
-          }
-          if {[regexp {^ICG} [$master getName]]} {
-            continue
-          }
-          foreach other [$inst getITerms] {
-            if {$output == [$other isOutputSignal] || [$other getNet] eq "NULL"} {
-              continue
-            }
-            set other_net [$other getNet]
-            if {[$other_net getSigType] eq "SIGNAL" && ![dict exists $seen [$other_net getName]]} {
-              dict set seen [$other_net getName] 1
-              lappend next $other_net
-            }
-          }
-        }
-      }
-      set nets $next
-    }
-  }
-  return [dict values $registers]
-}
-
-set ::port_aim 30.0
-set moved 0
-set delayed 0
-for {set round 0} {$round < 6} {incr round} {
-  set changed 0
-  foreach iterm [::port_register_clock_pins] {
-    # Registers of the sensor's clock have a mean of their own and are not moved.
-    if {[catch {lmap corner {slow fast} {expr {[::pin_arrival $iterm $corner] - $::mean($corner)}}} offsets]} {
-      continue
-    }
-    set late [tcl::mathfunc::max {*}$offsets]
-    set early [tcl::mathfunc::min {*}$offsets]
-    set net [$iterm getNet]
-    if {$late > $::port_aim} {
-      set driver {}
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq {} || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-        continue
-      }
-      set upper [[$driver findITerm A] getNet]
-      if {[$upper getName] eq "clk"} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $upper
-      incr moved
-      incr changed
-    } elseif {$early < -$::port_aim} {
-      ::delay_before clk_port_delay_[incr delayed] $delay_master $net [list $iterm]
-      incr changed
-    }
-  }
-  ::refresh
-  if {$changed == 0} {
-    break
-  }
-}
-set spread {}
-foreach iterm [::port_register_clock_pins] {
-  if {![catch {::pin_arrival $iterm slow} arrival]} {
-    lappend spread [expr {$arrival - $::mean(slow)}]
-  }
-}
-utl::info FLW 976 [format "port registers: %d moved up the tree, %d delay buffers; slow-corner offsets %.1f to %.1f ps" \
-  $moved $delayed [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
-global_connect
-detailed_placement
+# The aim is 30 ps, which leaves room for the routed wires. Registers of the sensor's clock have a mean of
+# their own and are not moved.
+source flow/common/port_registers.tcl
+set port_skip {^(scan_en|clk|sensor_clk)$}
+::set_port_registers 30.0 $port_skip
 ::refresh
 
 # LEAF WIRES
@@ -292,7 +183,7 @@ source flow/common/clock_leaves.tcl
 ::move_far_sinks 20
 ::refresh
 set spread {}
-foreach iterm [::port_register_clock_pins] {
+foreach iterm [::port_register_clock_pins $port_skip] {
   if {![catch {::pin_arrival $iterm slow} arrival]} {
     lappend spread [expr {$arrival - $::mean(slow)}]
   }

@@ -172,8 +172,11 @@ The project needs the machine's `signoff` command (the sign-off), OpenROAD with
 OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog, OpenSTA, KLayout,
 Python 3 and, outside CI, `rumur` for `make model`. Only SIGNOFF PASS from
 `signoff` counts as signed off. Where the command cannot judge the design, the
-item stands in tb/pending as a 'tool:' row with our own check beside it:
-the top's drc rule M4.W.3, for which `make drc-nested-pins` stands in.
+item stands in tb/pending as a 'tool:' row with our own check beside it.
+There are two such rows. The top's drc rule M4.W.3 has `make
+drc-nested-pins` as its stand-in, and the slice's mutant bar at a release,
+which counts the slice's own bench alone, has the extra bench
+tests/slice_gate_tb.sv.
 
 ## Use
 
