@@ -9,11 +9,11 @@ what the blocks around pds_top must do. What is seen at the ports is specified
 in the interface specification and is not repeated here.
 
 Every figure names the run that made it. The timing views come from release
-1.2: the partitions of route-18 and route-19 with the top of route-23, which
-release 1.2's release runs built again byte for byte as route-24 to route-26
-and, in one make without a break, as route-27 to route-29, and on a newly set
-up machine as route-30 to route-32 with every figure equal (the run record
-"Hand-off views: the release run"). The IR drops and the power come
+1.3's release run: route-33 (pds_slice), route-34 (pds_seq) and route-35
+(pds_top), with the sign-off runs signoff-38 to signoff-40 (the run record
+"Area and power recovery: the release run"). Release 1.2's views were those
+of route-18, route-19 and route-23, built again as route-30 to route-32. The
+IR drops and the power figures below that name release 1.1's runs come
 from release 1.1: route-18 (pds_slice), route-19 (pds_seq) and route-21
 (pds_top), with the sign-off runs signoff-22, signoff-23 and signoff-24 (the
 run record "Memory clock gating: the release run"), and were not read again
@@ -30,8 +30,8 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views into build/handoff, one folder a level.
-The hand-off of release 1.2 is built from the databases of its release run,
-route-30 to route-32 (every figure that of route-18, route-19 and route-23).
+The hand-off of release 1.3 is built from the databases of its release run,
+route-33 to route-35.
 runs/handoff_sums.txt lists each file's SHA-256 over its content without time
 stamps, written by scripts/handoff_sums.py, so that a later build can be
 compared file by file.
@@ -208,16 +208,16 @@ section "Hand-off timing views"). What the integrator needs to know:
 - pds_top has no combinational arc from input to output. The partitions'
   ``rst_n``-gated handshakes are combinational arcs in their views.
 - The clock pin margins assume a driver at least as strong as
-  BUFx12_ASAP7_75t_L on each clock pin. pds_top's margins are 0.55 ps on
-  ``clk`` and 2.73 ps on ``sensor_clk`` at SS (release run, written beside
+  BUFx12_ASAP7_75t_L on each clock pin. pds_top's setup margins are 0.57 ps
+  on ``clk`` and 2.77 ps on ``sensor_clk`` at SS (route-35, written beside
   the views as LEVEL_CORNER_margins.txt).
 - Tied outputs (``axi_araddr[3:0]``, ``axi_arlen[7:4]``, ``axi_arid[3:2]``,
   ``axi_arsize`` and ``axi_arburst``) have no arc, and ``axi_rlast`` has no
   check, since nothing inside reads it.
 
 Every figure counts from the edge at the instance's clock pin. The mean
-arrival at pds_top's own registers, written beside its views, is 485.2 ps at
-SS, 354.8 ps at TT and 279.7 ps at FF (route-23). The chip times each of the four instances
+arrival at pds_top's own registers, written beside its views, is 458.4 ps at
+SS, 337.7 ps at TT and 268.5 ps at FF (route-35). The chip times each of the four instances
 on the same view, with the clock at each instance's pin as its own tree
 delivers it, and with nothing inside the instance to balance against: its
 insertion is already in the tables. Where two cores exchange data, the
@@ -241,20 +241,23 @@ clock-tree path values, which come from the earliest and the latest register.
      - insertion SS (ps)
      - TT (ps)
      - FF (ps)
-   * - pds_slice (route-18)
-     - 243.8
-     - 184.1
-     - 150.3
-   * - pds_seq (route-19)
-     - 211.1
-     - 158.3
-     - 128.2
+   * - pds_slice (route-33)
+     - 223.9
+     - 168.0
+     - 136.5
+   * - pds_seq (route-34)
+     - 210.7
+     - 157.9
+     - 127.9
 
 These are the mean clock arrivals at the partitions' registers, extracted,
 with no driving cell on the clock port. Port budgets count from the same mean.
 The views agree with flat timing within -10 to +1 ps at every boundary
-endpoint (the run record "Partition views against the flat run"), so a
-boundary path can be judged on them.
+endpoint but three on release 1.3's release run: at SS the hold checks at
+``rst_n`` of u_seq, u_slice1 and u_slice2 read 1.29, 1.12 and 1.03 ps more
+slack on the views than flat timing, where both give 117 to 176 ps. A
+boundary path can be judged on the views with that allowance at ``rst_n``
+(the run record "Area and power recovery: the release run").
 
 Ideal-clock stages
 ~~~~~~~~~~~~~~~~~~
@@ -286,22 +289,22 @@ views and its mean register arrival
 .. list-table::
    :header-rows: 1
 
-   * - pds_top ``clk``, release 1.2 views (route-32)
+   * - pds_top ``clk``, release 1.3 views (route-35)
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - late latency (``max_clock_tree_path`` at 0 ps less the mean)
-     - +76.9
-     - +63.8
-     - +55.6
+     - +83.6
+     - +70.9
+     - +65.0
    * - early latency (``min_clock_tree_path`` at 0 ps less the mean)
-     - -283.6
-     - -197.7
-     - -148.0
+     - -270.2
+     - -192.6
+     - -147.9
    * - mean register arrival
-     - 485.2
-     - 354.8
-     - 279.7
+     - 458.4
+     - 337.7
+     - 268.5
 
 A timer that cannot set a latency per corner should take the corner whose
 setup its ideal-clock stages repair, as the top takes SS. ``sensor_clk``
@@ -430,10 +433,12 @@ over the sensor feeds the M9 straps above it.
      - signoff-24
 
 The analysis runs on the grid and feed points above, with every level at its
-power on the workload. It loads the sensor with 2.8 mW, the 1.4 mW leakage of
-its TT Liberty and the 1.4 mW of the top's sign-off configuration added
-together, twice its stated 2 mA at 0.70 V, so the drop at its pins is on the
-safe side. These are estimates for the same reason as the top's drop. Our own
+power on the workload. That run loaded the sensor with 2.8 mW, the 1.4 mW
+leakage of its TT Liberty and the 1.4 mW of the top's sign-off configuration
+added together, twice its stated 2 mA at 0.70 V, so the drop at its pins was
+on the safe side. Since release 1.3 the sign-off configuration adds nothing,
+and the sensor is loaded once with its Liberty's 2 mA: signoff-40 reads
+0.547% (3.83 mV) on VDD and 0.603% (4.22 mV) on VSS at the top's worst pins. These are estimates for the same reason as the top's drop. Our own
 analysis of route-14 (layout checks), at 0.63 V with the cells at the timer's
 default activity and 145 mW in all, reads 0.33% (2.05 mV) at the VDD pin and
 0.24% (1.48 mV) at the VSS pin.

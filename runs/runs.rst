@@ -970,6 +970,126 @@ The records below the table give the cause and the fix for each step.
      - 331 (M4.W.3, listed)
      - 7,242 cells
      - ba641c6; SIGNOFF OPEN on the tool row alone, levels reading both partitions' PASS; figures equal to signoff-34; runs/signoff.csv unchanged by --record; release bars FAIL on the M4.W.3 tool row and on levels, which reads the slice's release FAIL
+   * - grt-8
+     - pds_slice
+     - release 1.3 trial from route-30's placement: the north band's trunk across bank 2's channel, fed from clknet_0_clk (band +4.9 ps at SS, +4.2 at FF on the tree step), and the port-register step
+     - +53.2
+     - 0
+     - +12.0 fast
+     - 0
+     - not run
+     - 17,993 cells, 236 hold buffers at global route (1,509 on route-30); band +5.7 ps at FF on the global route; trunk routed 3 x 31 um over pins 1 x 31 um
+     - working tree of e1a40a9, before the reserved sites
+   * - grt-9
+     - pds_slice
+     - as grt-8 from a new floorplan with the trunk's two sites kept free through placement; trunk fed from clknet_0_clk (band +9.9 ps at SS, +7.1 at FF on the tree step)
+     - +22.1
+     - 0
+     - +10.4 fast
+     - 0
+     - not run
+     - 17,935 cells, 169 hold buffers at global route; band +10.1 ps at FF on the global route, past the 10 ps aim; trunk routed 13 x 31 um
+     - working tree of e1a40a9, before the finer feed
+   * - grt-10
+     - pds_slice
+     - grt-9's placement, the trunk's feed chosen over every level with up to two delay buffers: clk through one BUFx2 (band +1.5 ps at SS, +1.6 at FF on the tree step)
+     - +22.1
+     - 0
+     - +11.3 fast
+     - 0
+     - not run
+     - 17,908 cells, 243 hold buffers at global route; band +0.9 ps at FF on the global route; trunk routed 1 x 31 um
+     - e1a40a9
+   * - place-8
+     - pds_top
+     - release 1.3 trial on route-30's and route-31's views: partition clock pins at 0 ps transition in every ideal-clock stage, no latency
+     - +43.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,442 cells, SLVT 401 (7.4%; 1,160 of 5,389, 21.5%, at route-32's placement); no setup miss at the floorplan or the placement repair (734 and 758 on route-32); probe -71.5 to +89.5 ps at SS
+     - working tree of e1a40a9
+   * - place-9
+     - pds_top
+     - as place-8 with the pin latencies (SS figures in the two-corner stages)
+     - +1.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,413 cells, SLVT 396 (7.3%); probe 0.0 ps at SS; at TT and FF on the stage's SDC 20.4 and 32.3 ps, and 0.0 with each corner's own figures
+     - e1a40a9
+   * - cts-4
+     - pds_top
+     - the tree step on place-9 with route-30's and route-31's views, with the shared port-register step
+     - +10.8
+     - 0
+     - +15.0 fast
+     - not run
+     - not run
+     - 6,943 cells, SLVT 403 (5.8%); no pin latency left in the stage's SDC; port registers -15.6 to +8.4 ps at SS
+     - e1a40a9
+   * - route-33
+     - pds_slice
+     - release 1.3's run without a break, from an empty build folder: the north trunk, the port-register step and the budgets re-read at global route; detailed route 6 threads, 45 min 53 s
+     - +31.20 by the repair's timer
+     - 0
+     - +9.15 fast by the repair's timer
+     - 0
+     - 0 at the end
+     - 17,909 cells (19,097 on route-30); 3,014 hold buffers at the tree step, 4 by its repair, 243 at global route (2,883, 9 and 1,509); global route as grt-10
+     - e1a40a9
+   * - route-34
+     - pds_seq
+     - release 1.3's run without a break; budgets re-read at global route; detailed route 6 threads, 54 min 40 s
+     - +21.15 by the repair's timer
+     - 0
+     - +8.72 fast by the repair's timer
+     - 0
+     - 0 at the end
+     - 25,674 cells (25,676); 2,405, 8 and 21 hold buffers (2,405, 8 and 23)
+     - e1a40a9
+   * - route-35
+     - pds_top
+     - release 1.3's run without a break, from synthesis on the views of route-33 and route-34, with the partition pins' ideal-clock transition and latencies; detailed route 12 threads, 14 min 17 s
+     - +34.1 at global route
+     - 0
+     - +14.1 fast at global route
+     - 0
+     - 0
+     - 7,831 cells (7,242), SLVT 411 (5.2%; 16.1% on route-32); 1,577 hold buffers at the tree step, 50 by its repair, 298 at global route, 33 after routing (1,210, 44, 283 and 38); 175 port delay buffers at the tree step (none)
+     - e1a40a9
+   * - signoff-38
+     - pds_slice
+     - full sign-off run of route-33, within the make
+     - +31.2
+     - 0
+     - +9.2 fast
+     - 0
+     - 0
+     - 17,909 cells
+     - e1a40a9; SIGNOFF PASS; power 27.58 mW (27.69), leakage 1.193 mW; port-register skew 44.7 ps at SS, 29.0 at FF (49.9 and 43.0 on signoff-35)
+   * - signoff-39
+     - pds_seq
+     - full sign-off run of route-34, within the make
+     - +21.1
+     - 0
+     - +8.7 fast
+     - 0
+     - 0
+     - 25,674 cells
+     - e1a40a9; SIGNOFF PASS; power 11.85 mW, leakage 0.296 mW; port-register skew 29.1 ps
+   * - signoff-40
+     - pds_top
+     - full sign-off run of route-35, within the make
+     - +55.9
+     - 0
+     - +5.4 fast
+     - 0
+     - 331 (M4.W.3, listed)
+     - 7,831 cells
+     - e1a40a9; SIGNOFF OPEN on the tool row alone, levels reading both partitions' PASS; power 126.4 mW with the sensor once (128.1 on signoff-37, 126.7 restated); port-register skew 38.7 ps (46.9)
 
 Figures from the bench (``signoff run signoff/pds_top.toml --only
 lock,design,bench``, commit 03be699): load_cycles 70, fabric_stall_cycles 0,

@@ -3,48 +3,48 @@ pds_seq,bench_fabric_stall_cycles,0
 pds_seq,bench_load_cycles,70
 pds_seq,bench_operand_latency_cycles,3
 pds_seq,bench_write_latency_cycles,7
-pds_seq,cell_area_um2,3663.05
+pds_seq,cell_area_um2,3662.9
 pds_seq,core_area_um2,8452.8
 pds_seq,die_area_um2,8854.74
 pds_seq,excepted_endpoints,0
 pds_seq,exceptions,2
-pds_seq,hold_slack_ns,0.0084
+pds_seq,hold_slack_ns,0.008723
 pds_seq,period_ns,1.111
-pds_seq,power_mw,11.8518
-pds_seq,setup_slack_ns,0.020125
+pds_seq,power_mw,11.8503
+pds_seq,setup_slack_ns,0.021147
 pds_seq,synth_cells,22260
 pds_seq,timed_endpoints,18722
-pds_seq,wire_length_um,137130
+pds_seq,wire_length_um,137174
 pds_slice,bench_fabric_stall_cycles,0
 pds_slice,bench_load_cycles,70
 pds_slice,bench_operand_latency_cycles,3
 pds_slice,bench_write_latency_cycles,7
-pds_slice,cell_area_um2,3448.18
+pds_slice,cell_area_um2,3356.56
 pds_slice,core_area_um2,9551.49
 pds_slice,die_area_um2,9982.82
 pds_slice,excepted_endpoints,0
 pds_slice,exceptions,2
-pds_slice,hold_slack_ns,0.004165
+pds_slice,hold_slack_ns,0.009153
 pds_slice,period_ns,1.111
-pds_slice,power_mw,27.688
-pds_slice,setup_slack_ns,0.032216
+pds_slice,power_mw,27.5819
+pds_slice,setup_slack_ns,0.031198
 pds_slice,synth_cells,12415
 pds_slice,timed_endpoints,25206
-pds_slice,wire_length_um,203301
+pds_slice,wire_length_um,199800
 pds_top,bench_fabric_stall_cycles,0
 pds_top,bench_load_cycles,70
 pds_top,bench_operand_latency_cycles,3
 pds_top,bench_write_latency_cycles,7
-pds_top,cell_area_um2,909.734
+pds_top,cell_area_um2,924.299
 pds_top,core_area_um2,98326.3
 pds_top,die_area_um2,99832.5
 pds_top,excepted_endpoints,324
 pds_top,exceptions,18
-pds_top,hold_slack_ns,0.004927
+pds_top,hold_slack_ns,0.005368
 pds_top,max_delays_ns,11.111
 pds_top,period_ns,1.111
-pds_top,power_mw,128.079
-pds_top,setup_slack_ns,0.06637
+pds_top,power_mw,126.446
+pds_top,setup_slack_ns,0.055863
 pds_top,synth_cells,2920
 pds_top,timed_endpoints,9490
-pds_top,wire_length_um,118314
+pds_top,wire_length_um,119564

@@ -397,3 +397,11 @@ views (earliest and latest register). The mean register arrival, which the
 top's tree aligns on, would serve the ideal stages better; that is left to a
 later release, since this one keeps the views' form and the partitions as
 they are.
+
+Correction (release 1.3): the 656.1 ps above is not the latest register's
+arrival. The setup check into a partition takes ``min_clock_tree_path``,
+and the timer reads it at the slew that it computes on the partition's clock
+pin, 2,468 ps early and 3,202 ps late on the unbuffered ideal clock net,
+against the tables' 80 ps at most. The slice's tables give 154.3 ps
+(earliest) and 315.3 ps (latest) at 0 ps. The run record "Area and power
+recovery: the release run" gives the fix.
