@@ -318,6 +318,26 @@ in 175, so the change follows the top's new placement, not the views; we have
 not traced it further. The top's leakage includes the sensor's 1.400 mW; its
 own cells' fell from 0.025 to 0.012 mW with the SLVT share.
 
+Release bars and hand-off
+-------------------------
+
+After the make, ``make release-bars`` ran the partitions' bars side by side
+(04:50 to 05:03) and the top's after them (05:07 to 05:48, 7 cores; a first
+start beside the partitions' bars was stopped, so that the top's levels check
+would read finished partition reports):
+
+* pds_seq: SIGNOFF PASS, 29 passed.
+* pds_slice: SIGNOFF FAIL on mutants alone, 83.3% (25 of 30) by its own
+  bench, the tool row in tb/pending, as on every release run.
+* pds_top: SIGNOFF FAIL on drc rule M4.W.3 (331 markers, the tool row) and
+  on levels, which reads the slice's release FAIL.
+
+``make drc-nested-pins``, which the failing make did not reach, ran by hand
+on the same folder: all 331 markers lie on the M4 pins of the SRAMs inside
+the partitions. ``make handoff`` wrote 39 files, pds_top's ideal-clock
+latencies among them (pds_top/ideal_clock_latency.txt), and
+runs/handoff_sums.txt now lists this hand-off.
+
 What failed or was not checked
 ------------------------------
 

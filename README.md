@@ -132,7 +132,11 @@ Open:
   (83.3%, 85 needed). Two survivors only widen a register file's gate enable,
   which sign-off sets aside for a kit RAM's pin names but not for the ASAP7
   kit's fakeregfile; the extra bench tests/slice_gate_tb.sv catches both and
-  stands in.
+  stands in. After release 1.3's make, `signoff run --release` (make
+  release-bars-LEVEL) gave PASS at pds_seq, FAIL at pds_slice on this item
+  alone, and FAIL at pds_top on the M4.W.3 tool row and on levels, which
+  reads the slice's failing release report; the top's bar ran after the
+  partitions' bars had ended.
 - `make view-compare` fails on release 1.3's release run: at SS the views of
   u_seq, u_slice1 and u_slice2 read hold at ``rst_n`` 1.29, 1.12 and 1.03 ps
   more optimistic than flat timing (band +1 ps; 117 to 176 ps of hold slack
