@@ -57,8 +57,11 @@ set_load 5.0 $sensor_outputs
 set_max_transition 320 [current_design]
 
 # MODE
-# Scan shift: every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift. No case analysis holds scan_en: the timer passes no clock through a clock gate whose test
+# enable is constant, so a case on scan_en would leave every register behind a gate unclocked. With
+# scan_en free, every register is clocked, scan_en is timed from its port against the budget below to
+# every scan flop's SE pin and every clock gate's test enable, and each scan flop's functional input is
+# timed at the shift period as well.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
