@@ -64,9 +64,9 @@ What a reset of one domain alone does:
   dropped. The clk domain runs on. A sensor-settings packet or a sensor
   readback that arrives while the sensor domain is in reset (as seen through a
   synchronizer in clk) is held in the packet decoder, which is not in reset,
-  and the task stream stalls behind it (``task_ready`` low after at most two more
-  words) until the sensor domain is out of reset and the settings are stored or
-  read. No setting is lost.
+  and the task stream stalls behind it (section Task stream) until the sensor
+  domain is out of reset and the settings are stored or read. No setting is
+  lost.
 
 Ports of pds_top
 ----------------
@@ -212,11 +212,12 @@ four lanes. With bit 8 set, bits 7 to 0 are a shared register, and its value is
 returned in all four lanes.
 
 Each port keeps up to two accepted requests, in order. Its ready is high in a
-cycle unless the port holds two requests that have not been issued to the
-macros. A request accepted in cycle t is issued at the earliest in cycle t+1,
-and a request issued in cycle i returns its operand on ``ex_rd*_data`` with
-``ex_rd*_rvalid`` high in cycle i+2, for one cycle. Uncontended, that is exactly
-3 cycles after the request transfer. Operands of one port return in request
+cycle unless the port begins the cycle holding two requests that have not been
+issued to the macros, counting one that issues in that cycle. A request
+accepted in cycle t is issued at the earliest in cycle t+1, and a request
+issued in cycle i returns its operand on ``ex_rd*_data`` with ``ex_rd*_rvalid``
+high in cycle i+2, for one cycle. Uncontended, that is exactly 3 cycles after
+the request transfer. Operands of one port return in request
 order. ``ex_rd*_data`` is not specified while rvalid is low.
 
 In each cycle the oldest request of each port is issued unless one of these
@@ -240,11 +241,11 @@ slice writes its writebacks in transfer order, at most one a cycle. A writeback
 accepted in cycle t is written at the end of the latest of these cycles: t+1,
 the cycle after the previous writeback was written, and the cycle in which the
 last read of its bank accepted in cycle t or earlier issues, so that such a
-read sees the old contents. ``ex_wb_ready`` is low in a cycle that
-follows a cycle in which an accepted read was not issued, and while both
-writeback slots could be full, so that no waiting read can see a writeback
-accepted after it. A read accepted after a writeback is held until that
-writeback is written.
+read sees the old contents. ``ex_wb_ready`` is low in a cycle that begins
+with both writeback slots full or that follows a cycle in which an accepted
+read was not issued, and high in every other cycle. The second case keeps a
+waiting read from seeing a writeback accepted after it. A read accepted after
+a writeback is held until that writeback is written.
 
 Ordering on one register, by transfer cycle:
 
@@ -287,9 +288,9 @@ Task stream
 Packets arrive on the 64-bit task stream, one word a transfer. The first word
 of a packet is a header; its bits 63 to 60 give the type. Every packet takes
 effect in stream order. A packet other than a task (a configuration packet)
-takes effect only after the programs of all earlier tasks have ended. The
-packet decoder takes up to two words ahead into its input buffer, so
-``task_ready`` falls at most two words after a packet that has to wait.
+takes effect only after the programs of all earlier tasks have ended.
+``task_ready`` falls at most four words after a packet that has to wait, not
+counting packets of an ignored type, which are taken without waiting.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +336,8 @@ Readback items: 0 descriptor word, 1 instruction word bits 31:0, 2 instruction
 word bits 63:32, 3 base register bits 31:0, 4 base register bits 39:32 (in bits
 7:0), 5 sensor settings as held in the sensor domain (in the layout of the
 settings packet's bits 27:0), 6 error count (AXI beats with a response other
-than OKAY, saturating at 0xffffffff), 7 reserved (returns 0).
+than OKAY, saturating at 0xffffffff), 7 reserved (returns 0). Items 3 and 4
+read the base register that index bits 2:0 select.
 
 The task sender allocates the register ranges. The sequencer adds a task's
 temporary base to every temporary destination of its commands and its shared
@@ -361,8 +363,9 @@ Status stream
        other bits 0
 
 A readback header and its data word are sent back to back (no sample between).
-Readbacks return in packet order. A sample that reaches the clk domain while
-the previous one is still waiting for the status stream is dropped.
+Readbacks return in packet order. One sample can wait behind the word on the
+status stream, and a sample that arrives while one waits there is dropped.
+After a stall, up to two samples from before it therefore come out.
 
 Sequencer
 ---------
@@ -409,32 +412,36 @@ Sequencer registers:
      - fields
    * - 0x2000
      - BURST_OFFSET
-     - RW
+     - RW, reads 31:0 as written
      - byte offset added to the base register (bits 1:0 ignored)
    * - 0x2004
      - BURST_ROWS
-     - RW
+     - RW, reads 11:0 with 31:12 as 0
      - 11:0 rows N, 1 to 4095 (0 makes GO do nothing)
    * - 0x2008
      - BURST_GO
-     - W
+     - W, reads 0
      - 2:0 base index, 15:8 destination register, 16 shared, 18:17 first
        slice, 20:19 lane groups minus one; the write queues the command
    * - 0x200c
      - LAUNCH
-     - W
+     - W, reads 0
      - launch word; the write ends the program
    * - 0x2010
      - SLOT
      - R
      - 1:0 slot of the running task
 
+Loads of the other words of 0x2000 to 0x20ff read 0. BURST_OFFSET and
+BURST_ROWS keep their values from one program to the next until they are
+written or cleared by ``rst_n``.
+
 A write to BURST_GO adds the base register to BURST_OFFSET at that moment
-(A = base + offset, each with bits 1:0 cleared, modulo 2^40), so
-a later base-register packet never changes a queued command, and adds the
-task's temporary or shared base to the destination. It stalls the core while
-the command queue is full. Instructions after a store to LAUNCH are not
-executed.
+(A = base + offset, each with bits 1:0 cleared, modulo 2^40), so a later
+base-register packet never changes a queued command. The offset is unsigned
+(zero-extended to 40 bits). The write also adds the task's temporary or shared
+base to the destination, and it stalls the core while the command queue is
+full. Instructions after a store to LAUNCH are not executed.
 
 A command of N rows reads N x 16 bytes from address A. A may be misaligned by 4, 8 or 12 bytes within a beat; the command
 then reads N+1 beats. Row i is bytes A+16i to A+16i+15, lane k of the row being
@@ -445,19 +452,23 @@ bytes A+16i+4k to A+16i+4k+3.
   all four lanes. With G = 4 and first = 0 a task's 16 lanes are loaded
   lane-major, one register for four lanes per row.
 * Shared command (shared bit 1): row i holds shared registers ``dest' + 4i``
-  to ``dest' + 4i + 3`` (mod 256), where dest' is dest with bits 1:0 cleared,
-  and is written into every slice. First slice and groups are ignored.
+  to ``dest' + 4i + 3`` (mod 256), where dest' is the destination after the
+  shared base is added, with bits 1:0 cleared, and is written into every
+  slice. First slice and groups are ignored.
 
 Each engine splits a command into INCR bursts of at most 16 beats that never
 cross a 4 KB boundary, and issues them on the AR channel in order, with its
-index as ARID. Engines take commands in queue order. A response other than
-OKAY is counted (readback item 6) and the beat is used as received.
+index as ARID. Engines take commands in queue order, and an engine can take
+the next command while it still runs one. Commands on different engines can
+therefore start in any order, and each engine runs its own commands in queue
+order. A response other than OKAY is counted (readback item 6) and the beat is
+used as received.
 
 A slot is launched when its program has written LAUNCH, every row of its
 commands has been written into its bank (each row's credit has returned to the
 sequencer), and every earlier slot has been launched. The launch word is the
-value written to LAUNCH. Operand reads that the execution cluster issues in the
-cycle after the launch transfer, or later, return the loaded data.
+value written to LAUNCH. Operand reads that are accepted in the cycle after
+the launch transfer, or later, return the loaded data.
 
 Sensor
 ------
@@ -469,8 +480,8 @@ the codes, sets ``alarm`` to (temperature code >= threshold), and sends the
 sample to the clk domain, which puts it on the status stream. The configuration
 bits drive the sensor's configuration pins directly. A settings packet is
 stored in the sensor domain by a handshake, and the packet decoder holds it
-until the settings are stored, so the next packet sees them. ``task_ready``
-falls at most two words behind it, as for any packet that waits.
+until the settings are stored, so the next packet sees them. The task stream
+stalls behind it as behind any packet that waits (section Task stream).
 
 The write network
 -----------------
@@ -504,11 +515,12 @@ Latency
        (uncontended; for a misaligned row, from its first beat)
      - 7 aligned, at most 9 misaligned
    * - a 16-lane task with 16 registers a lane, first beat to last row written
-     - 71 with beats back to back
+       (beats back to back)
+     - 70 aligned, 71 misaligned
 
 When several streams share the write network, rows wait for it. A misaligned
-row whose two beats come from interleaved streams is written when the second
-beat arrives, since its first part is sent early only in a cycle in which the
-write network is otherwise idle; four streams interleaved one beat a cycle
-therefore write each row about 11 cycles after its first beat, while the fabric
-keeps one beat a cycle.
+row of an interleaved stream is written when its second beat arrives, since its
+first part is sent early only in a cycle in which the write network is
+otherwise idle. Three streams, one from each engine, interleaved one beat a
+cycle therefore write each row about 10 cycles after its first beat, while the
+fabric keeps one beat a cycle.

@@ -203,21 +203,23 @@ rows, so constant streams run at one beat per two cycles.
      - 7
      - 9
    * - 16-lane task, 16 registers a lane
-     - 64 beats back to back, the last one written 7 cycles later
-     - 71
+     - 64 beats back to back, the last one 63 cycles after the first and
+       written 7 cycles later
+     - 70
      - 80
 
 The credit round trip is the row's stages from the sequencer's output to the
 bank write, one to register the credit, two top stages back and one input
 register in the sequencer: about nine cycles. A lane-major stream sends a row
 to one queue at most every fourth cycle (a 4-lane task) or every sixteenth (a
-16-lane task), so four entries would cover it. Two cases need more. Four
-interleaved streams that are misaligned by one word start with a partial row
-and its tail per stream, about eight writes into one bank queue within eight
-cycles. A constant stream writes every slice's shared queue every cycle. The
-bank queues are therefore eight entries deep, and the sequencer allows ten
-shared rows in flight to each slice, which covers the round trip at one write
-a cycle. The shared copy has no other writer, so its queue drains every cycle
+16-lane task), so four entries would cover it. Two cases need more.
+Interleaved streams that are misaligned by one word start with a partial row
+and its tail per stream. We allow for four such streams, one more than there
+are engines, as a margin, which makes about eight writes into one bank queue
+within eight cycles. A constant stream writes every slice's shared queue every
+cycle. The bank queues are therefore eight entries deep, and the sequencer
+allows ten shared rows in flight to each slice, which covers the round trip at
+one write a cycle. The shared copy has no other writer, so its queue drains every cycle
 and needs only two entries.
 
 Floorplan
