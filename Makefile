@@ -167,6 +167,16 @@ handoff: views-routed views-pds_top $(foreach l,$(LEVELS),$(call results,$(l))/6
 		--output $(HANDOFF)/pds_top/ideal_clock_latency.txt
 	ls -R $(HANDOFF)
 
+# SHIFT CLOCKING
+# Each level's placed database under its shift SDC, or another given as SHIFT_SDC_LEVEL: the clock gates
+# whose clock arc the timer disables, the registers behind them, and check_setup's unconstrained endpoints.
+.PHONY: shift-clocking
+shift-clocking: $(foreach l,$(LEVELS),$(call results,$(l))/3_place.odb)
+	$(foreach l,$(LEVELS),LEVEL=$(l) STAGE=3_place PARTITION_VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) \
+		SDC=$(or $(SHIFT_SDC_$(l)),constraints/$(l)_shift.sdc) \
+		openroad -no_init -no_splash -threads 4 -exit scripts/shift_clocking.tcl > $(WORK)/$(l)/shift_clocking.log 2>&1 && \
+		grep -h 'SHIFT CLOCKING\|unconstrained' $(WORK)/$(l)/shift_clocking.log &&) true
+
 # IDEAL-CLOCK PROBE OF THE TOP
 # One session for each corner on the top's floorplan and placed databases: each partition's mean register
 # against the top's ideal registers as the timer sees it, and the cells by threshold voltage. The flow SDC

@@ -106,8 +106,9 @@ set_output_delay {*}$sensor_side -min 0 $sensor_outputs
 
 # CLOCK DOMAIN CROSSINGS
 # Samples and settings cross between clk and sensor_clk by a handshake through two-stage synchronizers,
-# and scan_en reaches the sensor chain's flops. The two clocks are asynchronous, so hold between them is
-# not checked. In shift the bound is the shift period, because scan_en arrives 3 ns late by its budget.
+# and scan_en, timed on clk, reaches the sensor chain's flops. The two clocks are asynchronous, so hold
+# between them is not checked. In shift the bound is the shift period, because scan_en arrives 3 ns late
+# by its budget.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks sensor_clk] 10000
 set_max_delay -ignore_clock_latency -from [get_clocks sensor_clk] -to [get_clocks clk] 10000
 set_false_path -hold -from [get_clocks clk] -to [get_clocks sensor_clk]

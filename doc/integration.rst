@@ -68,6 +68,15 @@ band to the fabric buses. The flow checks each written abstract for that
 (flow/pds_top/abstract_lef.tcl, which failed as it must on an abstract with
 M7 blocked).
 
+The shift SDCs hold no case analysis on ``scan_en`` and must be read as they
+are. A case on ``scan_en``, or on a clock gate's test enable, stops the
+timer's clock at every ASAP7 clock gate (ICGx1_ASAP7_75t_R), so every register
+behind a gate would go untimed. With ``scan_en`` free, every register is
+clocked in shift, ``scan_en`` is timed from its port to every scan flop's SE
+pin and every clock gate's test enable against its budget (3.3 ns late at a
+partition's pin, 3 ns at the top's, 0 ns early), and the scan flops'
+functional inputs are timed at the 10 ns shift period as well.
+
 Outline and pins
 ----------------
 

@@ -121,20 +121,6 @@ if {[catch {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
-  # OpenSTA passes no clock edge through an ASAP7 clock gate whose SE is held at 1, which would leave
-  # every register behind a gate untimed in shift. The case goes on the scan flops' SE pins instead, and
-  # the gates' SE stays free, since a gate passes the clock in shift either way.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set scan_enables {}
-    foreach pin [get_pins -hierarchical */SE] {
-      if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend scan_enables $pin
-      }
-    }
-    set_case_analysis 1 $scan_enables
-    puts "shift case on [llength $scan_enables] scan-flop enables"
-  }
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock pin
     puts "port budgets of $clock count from $pin"
@@ -187,19 +173,8 @@ if {[catch {
   report_checks -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end \
     -digits 1 > $out/hold_failing.txt
 
-  # Loops, unclocked registers and, in the functional mode, unconstrained endpoints would leave part of
-  # the design untimed. Shift's case analysis on scan_en cuts the functional inputs of every scan flop,
-  # so there the unconstrained endpoints are only counted.
-  if {$mode eq "shift"} {
-    check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $out/check_setup.txt
-    check_setup -verbose -unconstrained_endpoints > $out/unconstrained.txt
-    set channel [open $out/unconstrained.txt]
-    regexp {There are (\d+) unconstrained} [read $channel] -> count
-    close $channel
-    puts "unconstrained endpoints in shift: [expr {[info exists count] ? $count : 0}]"
-  } else {
-    check_setup -verbose > $out/check_setup.txt
-  }
+  # Loops, unclocked registers and unconstrained endpoints would leave part of the design untimed.
+  check_setup -verbose > $out/check_setup.txt
   set channel [open $out/check_setup.txt]
   set unchecked [string trim [read $channel]]
   close $channel
