@@ -363,6 +363,9 @@ Status stream
        other bits 0
 
 A readback header and its data word are sent back to back (no sample between).
+The header leaves once the readback has taken effect and its data word is
+ready, and the data word goes in the cycle after the header's transfer while
+``status_ready`` is high. Samples flow as usual until the header leaves.
 Readbacks return in packet order. One sample can wait behind the word on the
 status stream, and a sample that arrives while one waits there is dropped.
 After a stall, up to two samples from before it therefore come out.

@@ -31,29 +31,26 @@ module top_status (
     reg  [2:0]  item;
     reg  [7:0]  index;
     reg         header_sent;
-    reg         readout_seen;
+    reg         word_held;
+    reg  [31:0] word;               // readback data waiting for its header
 
-    wire        from_sensor;
     wire        out_free;
+    wire        take_rb;
     wire        send_header;
-    wire        send_readout;
-    wire        send_rb;
+    wire        send_word;
     wire        send_sample;
-    wire        readback_done;
-    wire        header_sent_next;
+    wire        word_held_next;
     wire        status_valid_next;
 
-    assign from_sensor = (item == 3'd5);
     assign out_free = !status_valid || status_ready;
 
     // SOURCE SELECT
-    // A readback holds the stream from its header to its data, so no sample can fall between them.
-    assign send_header = readback_busy && !header_sent && out_free;
-    assign send_readout = readback_busy && header_sent && from_sensor && readout_seen && out_free;
-    assign send_rb = rb_valid && rb_ready;
-    assign send_sample = !readback_busy && sample_valid && out_free;
+    // The header waits until its data word is held here, so that the two leave in consecutive cycles and
+    // samples keep flowing while the readback waits behind a running program or the sensor handshake.
+    assign send_header = word_held && !header_sent && out_free;
+    assign send_word = header_sent && out_free;
+    assign send_sample = !header_sent && !send_header && sample_valid && out_free;
     assign sample_taken = send_sample;
-    assign readback_done = send_readout || send_rb;
 
     // READBACK STATE
     always @(posedge clk) begin
@@ -63,34 +60,43 @@ module top_status (
         end
     end
 
-    assign header_sent_next = (header_sent || send_header) && !readback_done;
-
     always @(posedge clk) begin
         if (!rst_n) begin
             readback_busy <= 1'b0;
             header_sent <= 1'b0;
-            readout_seen <= 1'b0;
         end else begin
-            readback_busy <= (readback_busy || header_load) && !readback_done;
-            header_sent <= header_sent_next;
-            readout_seen <= (readout_seen || readout_valid) && !send_readout;
+            readback_busy <= (readback_busy || header_load) && !send_word;
+            header_sent <= (header_sent || send_header) && !send_word;
         end
     end
 
-    // SEQUENCER DATA
-    // rb_ready is raised only when the output register will be empty, so that the sequencer's word goes straight
-    // into it and no status pin reaches the partition.
-    assign status_valid_next = send_header || send_readout || send_rb || send_sample || (status_valid && !status_ready);
+    // READBACK DATA
+    // rb_ready comes from a register, so that no status pin reaches the partition. The sequencer's word and the
+    // sensor readout (item 5) share the holding register, and only one of them answers a readback.
+    assign take_rb = rb_valid && rb_ready;
+    assign word_held_next = (word_held || take_rb || readout_valid) && !send_word;
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            word_held <= 1'b0;
             rb_ready <= 1'b0;
         end else begin
-            rb_ready <= header_sent_next && !from_sensor && !status_valid_next;
+            word_held <= word_held_next;
+            rb_ready <= !word_held_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take_rb) begin
+            word <= rb_data;
+        end else if (readout_valid) begin
+            word <= {4'd0, readout_data[24:13], readout_data[12:5], 3'd0, readout_data[4:0]};
         end
     end
 
     // OUTPUT REGISTER
+    assign status_valid_next = send_header || send_word || send_sample || (status_valid && !status_ready);
+
     always @(posedge clk) begin
         if (!port_rst_n || !rst_n) begin
             status_valid <= 1'b0;
@@ -102,10 +108,8 @@ module top_status (
     always @(posedge clk) begin
         if (send_header) begin
             status_data <= {2'b10, 19'd0, item, index};
-        end else if (send_readout) begin
-            status_data <= {4'd0, readout_data[24:13], readout_data[12:5], 3'd0, readout_data[4:0]};
-        end else if (send_rb) begin
-            status_data <= rb_data;
+        end else if (send_word) begin
+            status_data <= word;
         end else if (send_sample) begin
             status_data <= {2'b01, 7'd0, sample_data};
         end

@@ -53,6 +53,12 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# Readback header and data against running programs, waiting tasks and sensor samples.
+[[extra_bench]]
+top = "readback_order_tb"
+files = ["tests/readback_order_tb.sv"]
+plusargs = ["+seed=1"]
+
 # CROSSINGS
 # The sensor interface crosses between clk and sensor_clk by four-phase handshakes, each request and
 # acknowledge through pds_sync (Interface specification, Sensor).

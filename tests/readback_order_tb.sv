@@ -1,0 +1,454 @@
+`timescale 1ns/1ps
+
+module readback_order_tb;
+
+    localparam int ITERATIONS = 400;        // loop count of the long program, two instructions each
+    localparam int CYCLE_LIMIT = 30000;
+    localparam int THRESHOLD = 12'h800;
+    localparam logic [31:0] DESCRIPTOR_6 = 32'h5a5a_0006;
+    localparam logic [31:0] DESCRIPTOR_7 = 32'hc0de_0007;
+
+    real period_ns = 1.111;
+    int  seed = 1;
+
+    // CLOCKS AND RESETS
+    logic clk = 1'b0;
+    logic sensor_clk = 1'b0;
+    logic rst_n = 1'b0;
+    logic sensor_rst_n = 1'b0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    initial forever #5.0 sensor_clk = ~sensor_clk;
+
+    // DESIGN PORTS
+    logic          task_valid = 1'b0;
+    wire           task_ready;
+    logic [63:0]   task_data = '0;
+    wire           status_valid;
+    logic          status_ready = 1'b0;
+    wire  [31:0]   status_data;
+    wire           launch_valid;
+    logic          launch_ready = 1'b0;
+    wire  [31:0]   launch_data;
+    wire           axi_arvalid;
+    wire  [39:0]   axi_araddr;
+    wire  [7:0]    axi_arlen;
+    wire  [2:0]    axi_arsize;
+    wire  [1:0]    axi_arburst;
+    wire  [3:0]    axi_arid;
+    wire           axi_rready;
+    wire  [3:0]    ex_rda_ready;
+    wire  [511:0]  ex_rda_data;
+    wire  [3:0]    ex_rda_rvalid;
+    wire  [3:0]    ex_rdb_ready;
+    wire  [511:0]  ex_rdb_data;
+    wire  [3:0]    ex_rdb_rvalid;
+    wire  [3:0]    ex_wb_ready;
+    wire  [26:0]   scan_out;
+    wire           alarm;
+
+    pds_top dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .sensor_clk    (sensor_clk),
+        .sensor_rst_n  (sensor_rst_n),
+        .scan_en       (1'b0),
+        .scan_in       (27'd0),
+        .scan_out      (scan_out),
+        .task_valid    (task_valid),
+        .task_ready    (task_ready),
+        .task_data     (task_data),
+        .status_valid  (status_valid),
+        .status_ready  (status_ready),
+        .status_data   (status_data),
+        .launch_valid  (launch_valid),
+        .launch_ready  (launch_ready),
+        .launch_data   (launch_data),
+        .axi_arvalid   (axi_arvalid),
+        .axi_arready   (1'b1),
+        .axi_araddr    (axi_araddr),
+        .axi_arlen     (axi_arlen),
+        .axi_arsize    (axi_arsize),
+        .axi_arburst   (axi_arburst),
+        .axi_arid      (axi_arid),
+        .axi_rvalid    (1'b0),
+        .axi_rready    (axi_rready),
+        .axi_rdata     (128'd0),
+        .axi_rid       (4'd0),
+        .axi_rresp     (2'd0),
+        .axi_rlast     (1'b0),
+        .ex_rda_valid  (4'd0),
+        .ex_rda_ready  (ex_rda_ready),
+        .ex_rda_addr   (36'd0),
+        .ex_rda_data   (ex_rda_data),
+        .ex_rda_rvalid (ex_rda_rvalid),
+        .ex_rdb_valid  (4'd0),
+        .ex_rdb_ready  (ex_rdb_ready),
+        .ex_rdb_addr   (36'd0),
+        .ex_rdb_data   (ex_rdb_data),
+        .ex_rdb_rvalid (ex_rdb_rvalid),
+        .ex_wb_valid   (4'd0),
+        .ex_wb_ready   (ex_wb_ready),
+        .ex_wb_addr    (32'd0),
+        .ex_wb_mask    (16'd0),
+        .ex_wb_data    (512'd0),
+        .alarm         (alarm)
+    );
+
+    // PROGRAMS
+    // Words 0 to 2 count x5 down from ITERATIONS and then write x10 to LAUNCH. Word 4 writes LAUNCH at once.
+    localparam logic [31:0] LUI_X31 = 32'h0000_2fb7;                    // lui x31, 2
+    localparam logic [31:0] LOAD_X5 = {12'(ITERATIONS), 20'h00293};     // addi x5, x0, ITERATIONS
+    localparam logic [31:0] COUNT_X5 = 32'hfff2_8293;                   // addi x5, x5, -1
+    localparam logic [31:0] LOOP_BACK = 32'hfe02_9ee3;                  // bne x5, x0, -4
+    localparam logic [31:0] WRITE_LAUNCH = 32'h00af_a623;               // sw x10, 12(x31)
+    localparam logic [31:0] NOP = 32'h0000_0013;
+    localparam int LONG_ENTRY = 12'h000;
+    localparam int SHORT_ENTRY = 12'h020;
+
+    // MONITOR STATE
+    int          cycle = 0;
+    int          errors = 0;
+    int          task_transfers = 0;
+    int          last_task_cycle = 0;
+    int          previous_task_cycle = 0;
+    int          launches = 0;
+    logic [31:0] launch_expect [$];
+    logic [31:0] status_expect [$];
+    bit          data_next = 1'b0;             // the next status transfer must be a readback's data
+    bit          data_due = 1'b0;              // a header left in the previous cycle
+    int          headers = 0;
+    int          last_header_cycle = 0;
+    int          samples_seen = 0;
+    int          sample_base = 0;              // sensor samples that the lag check no longer counts
+    bit          lag_check = 1'b0;
+    bit          header_allowed = 1'b1;
+    bit          held = 1'b0;
+    logic [31:0] held_data;
+
+    task automatic fail(string what);
+        errors++;
+        $display("ERROR cycle %0d: %s", cycle, what);
+        if (errors >= 10) begin
+            $display("BENCH FAIL after %0d errors", errors);
+            $finish;
+        end
+    endtask
+
+    // TRANSFER MONITOR
+    always @(posedge clk) begin
+        int lag;
+
+        if (task_valid && task_ready) begin
+            task_transfers++;
+            previous_task_cycle = last_task_cycle;
+            last_task_cycle = cycle;
+        end
+
+        if (launch_valid && launch_ready) begin
+            launches++;
+            if (launch_expect.size() == 0)
+                fail($sformatf("launch word 0x%08h with no task outstanding", launch_data));
+            else if (launch_data != launch_expect[0])
+                fail($sformatf("launch word 0x%08h, expected 0x%08h", launch_data, launch_expect[0]));
+            if (launch_expect.size() > 0)
+                void'(launch_expect.pop_front());
+        end
+
+        // Port rule: valid holds, with stable data, until its transfer.
+        if (rst_n && held && !status_valid)
+            fail("status_valid withdrawn before its transfer");
+        if (rst_n && held && status_valid && status_data != held_data)
+            fail($sformatf("status word changed from 0x%08h to 0x%08h while waiting", held_data, status_data));
+        held = status_valid && !status_ready;
+        held_data = status_data;
+
+        if (data_due && status_ready && !status_valid)
+            fail("readback data word not offered in the cycle after its header");
+        data_due = 1'b0;
+
+        if (rst_n && status_valid && status_ready) begin
+            if (data_next) begin
+                if (status_expect.size() == 0)
+                    fail($sformatf("data word 0x%08h with no readback outstanding", status_data));
+                else if (status_data != status_expect[0])
+                    fail($sformatf("data word 0x%08h, expected 0x%08h", status_data, status_expect[0]));
+                if (status_expect.size() > 0)
+                    void'(status_expect.pop_front());
+                data_next = 1'b0;
+            end else if (status_data[31:30] == 2'd2) begin
+                if (!header_allowed)
+                    fail($sformatf("readback header 0x%08h while an earlier task cannot have ended", status_data));
+                if (status_expect.size() == 0)
+                    fail($sformatf("readback header 0x%08h with no readback outstanding", status_data));
+                else if (status_data != status_expect[0])
+                    fail($sformatf("readback header 0x%08h, expected 0x%08h", status_data, status_expect[0]));
+                if (status_expect.size() > 0)
+                    void'(status_expect.pop_front());
+                headers++;
+                last_header_cycle = cycle;
+                data_next = 1'b1;
+                data_due = 1'b1;
+            end else if (status_data[31:30] == 2'd1) begin
+                samples_seen++;
+                if (status_data[29:23] != '0)
+                    fail($sformatf("sample word 0x%08h has bits 29:23 set", status_data));
+                if (status_data[11:0] != pds_sensor_pkg::temperature_code[11:0]
+                        || status_data[21:12] != pds_sensor_pkg::voltage_code[9:0])
+                    fail($sformatf("sample word 0x%08h carries the wrong codes", status_data));
+                if (status_data[22] != (int'(status_data[11:0]) >= THRESHOLD))
+                    fail($sformatf("sample word 0x%08h has the wrong alarm bit", status_data));
+            end else begin
+                fail($sformatf("status word 0x%08h is neither a readback header nor a sample", status_data));
+            end
+        end
+
+        // Samples returned by the sensor and not yet on the stream. With status_ready high, one can be in
+        // the crossing or the output register, and any more means one was dropped.
+        lag = int'(pds_sensor_pkg::sample_count) - sample_base - samples_seen;
+        if (lag_check && lag > 1) begin
+            fail($sformatf("%0d sensor samples behind the status stream", lag));
+            sample_base++;
+        end
+
+        if (cycle > CYCLE_LIMIT) begin
+            $display("BENCH FAIL watchdog: still running after %0d cycles", cycle);
+            $finish;
+        end
+        cycle++;
+    end
+
+    // STIMULUS STEPS
+    task automatic send_words(input logic [63:0] words [$]);
+        int count;
+        count = task_transfers;
+        @(negedge clk);
+        foreach (words[i]) begin
+            task_valid = 1'b1;
+            task_data = words[i];
+            do
+                @(negedge clk);
+            while (task_transfers == count);
+            count = task_transfers;
+        end
+        task_valid = 1'b0;
+    endtask
+
+    function automatic logic [63:0] program_word(input int first, input int count);
+        return {4'd2, 43'd0, 9'(count), 8'(first)};
+    endfunction
+
+    function automatic logic [63:0] task_word(input int entry, input logic [31:0] argument);
+        return {4'd1, 8'd0, 8'd0, 12'(entry), argument};
+    endfunction
+
+    function automatic logic [63:0] readback_word(input int item, input int index);
+        return {4'd6, 49'd0, 3'(item), 8'(index)};
+    endfunction
+
+    function automatic logic [63:0] settings_word(input int configuration, input int sampling, input int interval);
+        return {4'd5, 32'd0, 12'(THRESHOLD), 8'(interval), 3'd0, 1'(sampling), 4'(configuration)};
+    endfunction
+
+    function automatic logic [31:0] settings_value(input int configuration, input int sampling, input int interval);
+        return {4'd0, 12'(THRESHOLD), 8'(interval), 3'd0, 1'(sampling), 4'(configuration)};
+    endfunction
+
+    task automatic expect_readback(input int item, input int index, input logic [31:0] value);
+        status_expect.push_back({2'd2, 19'd0, 3'(item), 8'(index)});
+        status_expect.push_back(value);
+    endtask
+
+    task automatic wait_cycles(input int count);
+        repeat (count)
+            @(negedge clk);
+    endtask
+
+    task automatic wait_readbacks(input string what, input int limit);
+        int start;
+        start = cycle;
+        while (status_expect.size() > 0 || launch_expect.size() > 0) begin
+            @(negedge clk);
+            if (cycle - start > limit) begin
+                fail($sformatf("%s: %0d status words and %0d launches still outstanding", what,
+                               status_expect.size(), launch_expect.size()));
+                return;
+            end
+        end
+    endtask
+
+    task automatic wait_samples(input int count, input int limit);
+        int target;
+        int start;
+        target = samples_seen + count;
+        start = cycle;
+        while (samples_seen < target) begin
+            @(negedge clk);
+            if (cycle - start > limit) begin
+                fail($sformatf("no sample for %0d cycles", limit));
+                return;
+            end
+        end
+    endtask
+
+    // A long task, then a readback in the next transfer. The header must wait for the program, while the
+    // samples of that time come out.
+    task automatic readback_behind_task(input int item, input int index, input logic [31:0] value,
+                                        input logic [31:0] argument);
+        int samples_before;
+        int task_cycle;
+        samples_before = samples_seen;
+        launch_expect.push_back(argument);
+        expect_readback(item, index, value);
+        send_words('{task_word(LONG_ENTRY, argument), readback_word(item, index)});
+        task_cycle = previous_task_cycle;
+        wait_readbacks($sformatf("item %0d readback behind a task", item), 4 * ITERATIONS + 2000);
+        if (last_header_cycle - task_cycle < 2 * ITERATIONS)
+            fail($sformatf("item %0d header %0d cycles after the task, before its program of %0d loops can end",
+                           item, last_header_cycle - task_cycle, ITERATIONS));
+        if (samples_seen - samples_before < (last_header_cycle - task_cycle) / 160)
+            fail($sformatf("%0d samples in the %0d cycles that the item %0d readback waited",
+                           samples_seen - samples_before, last_header_cycle - task_cycle, item));
+        $display("bench: item %0d header %0d cycles after its task, %0d samples meanwhile", item,
+                 last_header_cycle - task_cycle, samples_seen - samples_before);
+    endtask
+
+    // Readback A's data word and then readback B's header wait in turn while status_ready is low, and a sample
+    // reaches the clk domain meanwhile. Once status_ready rises, B's header and data must both leave before
+    // the sample, and the sample must not be lost.
+    task automatic readback_against_sample();
+        int seen;
+        int start;
+        seen = samples_seen;
+        while (samples_seen == seen)
+            @(negedge clk);
+        wait_cycles(90);
+        status_ready = 1'b0;
+        expect_readback(0, 7, DESCRIPTOR_7);
+        expect_readback(0, 6, DESCRIPTOR_6);
+        send_words('{readback_word(0, 7), readback_word(0, 6)});
+        while (!status_valid)
+            @(negedge clk);
+        status_ready = 1'b1;
+        @(negedge clk);
+        status_ready = 1'b0;
+        start = cycle;
+        while (int'(pds_sensor_pkg::sample_count) - sample_base - samples_seen < 1 || cycle - start < 30)
+            @(negedge clk);
+        wait_cycles(12);
+        if (headers != 7 || status_expect.size() != 3)
+            fail("readbacks A and B not waiting as planned behind status_ready");
+        seen = samples_seen;
+        status_ready = 1'b1;
+        wait_readbacks("readbacks against a sample", 200);
+        wait_cycles(3);
+        if (samples_seen != seen + 1)
+            fail($sformatf("%0d samples with the readbacks, expected the one that waited", samples_seen - seen));
+        wait_samples(2, 400);
+    endtask
+
+    // SEQUENCE
+    initial begin
+        int item;
+        int index;
+        logic [31:0] value;
+
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+
+        // reset
+        wait_cycles(48);
+        rst_n = 1'b1;
+        sensor_rst_n = 1'b1;
+        wait_cycles(20);
+        status_ready = 1'b1;
+        launch_ready = 1'b1;
+
+        // programs and descriptors
+        send_words('{program_word(0, 5),
+                     {LOAD_X5, LUI_X31},
+                     {LOOP_BACK, COUNT_X5},
+                     {NOP, WRITE_LAUNCH},
+                     {NOP, NOP},
+                     {WRITE_LAUNCH, LUI_X31},
+                     {4'd3, 43'd0, 9'd2, 8'd6},
+                     {DESCRIPTOR_7, DESCRIPTOR_6}});
+
+        // idle readbacks
+        expect_readback(0, 7, DESCRIPTOR_7);
+        expect_readback(2, 1, LOOP_BACK);
+        send_words('{readback_word(0, 7), readback_word(2, 1)});
+        wait_readbacks("idle readbacks", 500);
+
+        // sampling on, and the settings read back
+        expect_readback(5, 0, settings_value(3, 1, 0));
+        send_words('{settings_word(3, 1, 0), readback_word(5, 0)});
+        wait_readbacks("settings readback", 1000);
+        wait_samples(2, 1000);
+        lag_check = 1'b1;
+
+        // readbacks behind a running program
+        readback_behind_task(0, 7, DESCRIPTOR_7, 32'h1234_0001);
+        readback_behind_task(5, 0, settings_value(3, 1, 0), 32'h1234_0002);
+
+        // Four tasks fill the slots while the scheduler waits, so the fifth cannot start and the readback
+        // behind it cannot take effect.
+        launch_ready = 1'b0;
+        for (int number = 0; number < 5; number++) begin
+            launch_expect.push_back(32'h5100_0000 + number);
+            send_words('{task_word(SHORT_ENTRY, 32'h5100_0000 + number)});
+        end
+        expect_readback(0, 6, DESCRIPTOR_6);
+        header_allowed = 1'b0;
+        send_words('{readback_word(0, 6)});
+        wait_cycles(800);
+        if (launches != 2)
+            fail($sformatf("%0d launches before the scheduler is ready", launches - 2));
+        header_allowed = 1'b1;
+        @(negedge clk);
+        launch_ready = 1'b1;
+        wait_readbacks("readback behind a task waiting for a slot", 1000);
+
+        readback_against_sample();
+
+        // Random backpressure on the status stream. No sample waits near a sample interval, so none may be
+        // dropped here either.
+        fork
+            forever begin
+                @(negedge clk);
+                status_ready = $urandom_range(0, 1);
+            end
+        join_none
+        for (int number = 0; number < 12; number++) begin
+            item = number % 4 == 3 ? 5 : number % 3;
+            index = item == 0 ? 6 + number % 2 : 1;
+            value = item == 5 ? settings_value(3, 1, 0) :
+                    item == 0 ? (index == 7 ? DESCRIPTOR_7 : DESCRIPTOR_6) :
+                    item == 1 ? COUNT_X5 : LOOP_BACK;
+            expect_readback(item, index, value);
+            send_words('{readback_word(item, index)});
+            wait_cycles($urandom_range(0, 120));
+        end
+        wait_readbacks("readbacks with backpressure", 5000);
+        disable fork;
+        @(negedge clk);
+        status_ready = 1'b1;
+        wait_cycles(200);
+
+        if (status_expect.size() != 0 || data_next)
+            fail("readback words still outstanding at the end");
+        if (headers != 20)
+            fail($sformatf("%0d readback headers, expected 20", headers));
+        $display("bench: %0d headers, %0d samples, %0d launches in %0d cycles", headers, samples_seen, launches, cycle);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
