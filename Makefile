@@ -107,7 +107,7 @@ $(WORK)/murphi/%.log: $(WORK)/murphi/%
 # A failing check stops none of the others (-k). drc-nested-pins reads the markers of the top's sign-off
 # run, so it comes last.
 CHECKS := scan-flush reset-x flat-timing flat-timing-typical layout-checks views-rebuilt view-arcs view-compare risk-figures \
-	ideal-probe
+	ideal-probe scan-enable
 signoff: signoff-pds_slice signoff-pds_seq layout-pds_top
 	$(MAKE) --no-print-directory -k signoff-pds_top $(CHECKS)
 	$(MAKE) --no-print-directory drc-nested-pins
@@ -176,6 +176,19 @@ shift-clocking: $(foreach l,$(LEVELS),$(call results,$(l))/3_place.odb)
 		SDC=$(or $(SHIFT_SDC_$(l)),constraints/$(l)_shift.sdc) \
 		openroad -no_init -no_splash -threads 4 -exit scripts/shift_clocking.tcl > $(WORK)/$(l)/shift_clocking.log 2>&1 && \
 		grep -h 'SHIFT CLOCKING\|unconstrained' $(WORK)/$(l)/shift_clocking.log &&) true
+
+# SCAN ENABLE
+# scan_en from its port to every scan flop, clock gate and, at the top, partition pin of each level, on the
+# final database and its extracted parasitics under the shift SDC, at SS and at FF, each in a session of
+# its own. The checks run one after another and the target fails if any does.
+.PHONY: scan-enable
+scan-enable: views-routed views-pds_top
+	status=0; for level in $(LEVELS); do for corner in ss ff; do \
+		LEVEL=$$level CORNER=$$corner PARTITION_VIEWS=$(WORK)/views FLOW_HOME=$(FLOW_HOME) \
+			openroad -no_init -no_splash -threads 4 -exit scripts/scan_enable_timing.tcl \
+			> $(WORK)/$$level/scan_enable_$$corner.log 2>&1 || status=1; \
+		grep -h 'SCAN ENABLE' $(WORK)/$$level/scan_enable_$$corner.log || status=1; \
+	done; done; exit $$status
 
 # IDEAL-CLOCK PROBE OF THE TOP
 # One session for each corner on the top's floorplan and placed databases: each partition's mean register
