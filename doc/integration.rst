@@ -9,10 +9,11 @@ what the blocks around pds_top must do. What is seen at the ports is specified
 in the interface specification and is not repeated here.
 
 Every figure names the run that made it. The timing views come from release
-1.3's release run: route-33 (pds_slice), route-34 (pds_seq) and route-35
-(pds_top), with the sign-off runs signoff-38 to signoff-40 (the run record
-"Area and power recovery: the release run"). Release 1.2's views were those
-of route-18, route-19 and route-23, built again as route-30 to route-32. The
+1.4's release run: route-36 (pds_slice), route-37 (pds_seq) and route-38
+(pds_top), with the sign-off runs signoff-41 to signoff-43 (the run record
+"Readback order and shift timing: the release run"). Release 1.3's views were
+those of route-33 to route-35, and release 1.2's those of route-18, route-19
+and route-23, built again as route-30 to route-32. The
 IR drops and the power figures below that name release 1.1's runs come
 from release 1.1: route-18 (pds_slice), route-19 (pds_seq) and route-21
 (pds_top), with the sign-off runs signoff-22, signoff-23 and signoff-24 (the
@@ -30,8 +31,8 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views into build/handoff, one folder a level.
-The hand-off of release 1.3 is built from the databases of its release run,
-route-33 to route-35.
+The hand-off of release 1.4 is built from the databases of its release run,
+route-36 to route-38.
 runs/handoff_sums.txt lists each file's SHA-256 over its content without time
 stamps, written by scripts/handoff_sums.py, so that a later build can be
 compared file by file.
@@ -218,15 +219,15 @@ section "Hand-off timing views"). What the integrator needs to know:
   ``rst_n``-gated handshakes are combinational arcs in their views.
 - The clock pin margins assume a driver at least as strong as
   BUFx12_ASAP7_75t_L on each clock pin. pds_top's setup margins are 0.57 ps
-  on ``clk`` and 2.77 ps on ``sensor_clk`` at SS (route-35, written beside
+  on ``clk`` and 2.72 ps on ``sensor_clk`` at SS (route-38, written beside
   the views as LEVEL_CORNER_margins.txt).
 - Tied outputs (``axi_araddr[3:0]``, ``axi_arlen[7:4]``, ``axi_arid[3:2]``,
   ``axi_arsize`` and ``axi_arburst``) have no arc, and ``axi_rlast`` has no
   check, since nothing inside reads it.
 
 Every figure counts from the edge at the instance's clock pin. The mean
-arrival at pds_top's own registers, written beside its views, is 458.4 ps at
-SS, 337.7 ps at TT and 268.5 ps at FF (route-35). The chip times each of the four instances
+arrival at pds_top's own registers, written beside its views, is 458.1 ps at
+SS, 337.9 ps at TT and 268.8 ps at FF (route-38). The chip times each of the four instances
 on the same view, with the clock at each instance's pin as its own tree
 delivers it, and with nothing inside the instance to balance against: its
 insertion is already in the tables. Where two cores exchange data, the
@@ -250,23 +251,20 @@ clock-tree path values, which come from the earliest and the latest register.
      - insertion SS (ps)
      - TT (ps)
      - FF (ps)
-   * - pds_slice (route-33)
-     - 223.9
-     - 168.0
-     - 136.5
-   * - pds_seq (route-34)
-     - 210.7
-     - 157.9
-     - 127.9
+   * - pds_slice (route-36)
+     - 227.8
+     - 171.8
+     - 140.0
+   * - pds_seq (route-37)
+     - 211.4
+     - 158.6
+     - 128.6
 
 These are the mean clock arrivals at the partitions' registers, extracted,
 with no driving cell on the clock port. Port budgets count from the same mean.
 The views agree with flat timing within -10 to +1 ps at every boundary
-endpoint but three on release 1.3's release run: at SS the hold checks at
-``rst_n`` of u_seq, u_slice1 and u_slice2 read 1.29, 1.12 and 1.03 ps more
-slack on the views than flat timing, where both give 117 to 176 ps. A
-boundary path can be judged on the views with that allowance at ``rst_n``
-(the run record "Area and power recovery: the release run").
+endpoint on release 1.4's release run (38,718 endpoints, -9.24 to +0.88 ps,
+make view-compare).
 
 Ideal-clock stages
 ~~~~~~~~~~~~~~~~~~
@@ -298,22 +296,22 @@ views and its mean register arrival
 .. list-table::
    :header-rows: 1
 
-   * - pds_top ``clk``, release 1.3 views (route-35)
+   * - pds_top ``clk``, release 1.4 views (route-38)
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - late latency (``max_clock_tree_path`` at 0 ps less the mean)
-     - +83.6
-     - +70.9
-     - +65.0
+     - +101.0
+     - +85.5
+     - +76.2
    * - early latency (``min_clock_tree_path`` at 0 ps less the mean)
-     - -270.2
-     - -192.6
-     - -147.9
+     - -259.8
+     - -186.3
+     - -144.1
    * - mean register arrival
-     - 458.4
-     - 337.7
-     - 268.5
+     - 458.1
+     - 337.9
+     - 268.8
 
 A timer that cannot set a latency per corner should take the corner whose
 setup its ideal-clock stages repair, as the top takes SS. ``sensor_clk``
@@ -446,8 +444,8 @@ power on the workload. That run loaded the sensor with 2.8 mW, the 1.4 mW
 leakage of its TT Liberty and the 1.4 mW of the top's sign-off configuration
 added together, twice its stated 2 mA at 0.70 V, so the drop at its pins was
 on the safe side. Since release 1.3 the sign-off configuration adds nothing,
-and the sensor is loaded once with its Liberty's 2 mA: signoff-40 reads
-0.547% (3.83 mV) on VDD and 0.603% (4.22 mV) on VSS at the top's worst pins. These are estimates for the same reason as the top's drop. Our own
+and the sensor is loaded once with its Liberty's 2 mA: signoff-43 reads
+0.637% (4.46 mV) on VDD and 0.603% (4.22 mV) on VSS at the top's worst pins. These are estimates for the same reason as the top's drop. Our own
 analysis of route-14 (layout checks), at 0.63 V with the cells at the timer's
 default activity and 145 mW in all, reads 0.33% (2.05 mV) at the VDD pin and
 0.24% (1.48 mV) at the VSS pin.

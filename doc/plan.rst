@@ -69,8 +69,12 @@ Clocks, modes and resets
      - 10 ns, asynchronous to clk
      - 10 ns
 
-There are two modes. In ``func`` the scan enable is 0; in ``shift`` it is 1 by
-case analysis and every chain shifts at 100 MHz on its own domain's clock.
+There are two modes. In ``func`` the scan enable is 0 by case analysis. In
+``shift`` every chain shifts at 100 MHz on its own domain's clock, and the
+scan enable is left free, since a constant test enable stops the timer's clock
+at every ASAP7 clock gate. Shift timing therefore clocks every register, times
+``scan_en`` against its budget to every enable, and times the functional paths
+at the shift period too.
 Uncertainty is 35 ps for setup and 10 ps for hold on every clock. Cells and nets
 are derated by 5% early and late, and the SRAM macros, whose Liberty views are
 typical only, by 10%, which makes their read about 250 ps.

@@ -299,6 +299,9 @@ the partitions' SPEFs as above (``make checks``, commit 6e6872d). In the shift
 mode the case of scan_en now sits on the scan flops' SE pins rather than on
 the port: OpenSTA passes no clock edge through an ASAP7 clock gate whose SE is
 held at 1, which had left 25,031 registers untimed in the first shift runs.
+Since release 1.4 the shift SDCs themselves hold no case on scan_en, and
+flat timing reads them as they are (the run record "Readback order and shift
+timing: the release run").
 
 .. list-table::
    :header-rows: 1

@@ -1090,6 +1090,66 @@ The records below the table give the cause and the fix for each step.
      - 331 (M4.W.3, listed)
      - 7,831 cells
      - e1a40a9; SIGNOFF OPEN on the tool row alone, levels reading both partitions' PASS; power 126.4 mW with the sensor once (128.1 on signoff-37, 126.7 restated); port-register skew 38.7 ps (46.9)
+   * - route-36
+     - pds_slice
+     - release 1.4: the shift and flow SDCs without a case on scan_en (flow: setup false only), from an empty build folder by make views-routed at 3735bff; detailed route 6 threads, 1 h 00 min
+     - +33.30 by the repair's timer
+     - 0
+     - +6.21 fast by the repair's timer
+     - 0
+     - 0 at the end
+     - 17,881 cells; 3,083 hold buffers at the tree step (62 at SE pins), 3 by its repair, 192 at global route (3,014, 4 and 243)
+     - 3735bff
+   * - route-37
+     - pds_seq
+     - release 1.4, as route-36; detailed route 6 threads, 56 min
+     - +21.71 by the repair's timer
+     - 0
+     - +8.75 fast by the repair's timer
+     - 0
+     - 0 at the end
+     - 25,678 cells; 2,406, 8 and 24 hold buffers (2,405, 8 and 21)
+     - 3735bff
+   * - route-38
+     - pds_top
+     - release 1.4's make at 3c6e959 on the views of route-36 and route-37, with the readback mend in top_status; detailed route 12 threads, 18 min
+     - +92.05 by the repair's timer
+     - 0
+     - +3.5 fast at sign-off
+     - 0
+     - 0
+     - 8,159 cells (7,831); 1,864 hold buffers at the tree step (626 at partition inputs), 40 by its repair, 319 at global route, 6 after routing; 174 port delay buffers
+     - 3c6e959
+   * - signoff-41
+     - pds_slice
+     - full sign-off run of route-36, within the make
+     - +33.3
+     - 0
+     - +6.2 fast
+     - 0
+     - 0
+     - 17,881 cells
+     - 3c6e959; SIGNOFF PASS; shift setup +1,722.3 ps; 30,751 timed endpoints (25,206); port-register skew 48.2 ps at SS (func)
+   * - signoff-42
+     - pds_seq
+     - full sign-off run of route-37, within the make
+     - +21.7
+     - 0
+     - +8.8 fast
+     - 0
+     - 0
+     - 25,678 cells
+     - 3c6e959; SIGNOFF PASS; 23,251 timed endpoints (18,722); port-register skew 28.1 ps
+   * - signoff-43
+     - pds_top
+     - full sign-off run of route-38, within the make
+     - +92.0
+     - 0
+     - +3.5 fast
+     - 0
+     - 331 (M4.W.3, listed)
+     - 8,159 cells
+     - 3c6e959; SIGNOFF OPEN on the tool row alone; 10,673 timed endpoints (9,490); power 126.53 mW; IR 0.637% VDD
 
 Figures from the bench (``signoff run signoff/pds_top.toml --only
 lock,design,bench``, commit 03be699): load_cycles 70, fabric_stall_cycles 0,
@@ -1148,3 +1208,5 @@ Records
 * Memory clock gating: the release run: every level laid out again with gated
   memory clocks, the top's port registers set again after routing, and each
   memory's power against its bound.
+* Readback order and shift timing: the release run: the readback header held
+  until its data, shift timing of every register and of scan_en, release 1.4.

@@ -13,8 +13,13 @@ mode constraints set it by case analysis, so these paths are not real. With the
 case analysis in the flow too, repair left the net unbuffered (57 ns slew on
 6,121 SE pins). The flow now reads its own constraints (constraints/LEVEL_flow.sdc):
 the functional ones with ``scan_en`` free and false-pathed, so that the net is
-buffered for its slew and timed in the shift mode, where the slice has 1,714 ps
-of slack.
+buffered for its slew.
+
+The shift mode did not time the net either, although this record first said
+so: its case analysis held ``scan_en`` at the port. Since release 1.4 the
+shift SDCs leave ``scan_en`` free, the flow drops only its setup (so that
+repair mends its hold), and ``make scan-enable`` times it to every enable
+(the run record "Readback order and shift timing: the release run").
 
 .. list-table::
    :header-rows: 1
