@@ -178,7 +178,10 @@ setup, but the 75 enables of the sensor domain (u_sensor_if's flops and two
 clock gates on ``sensor_clk``) have no hold check: ``scan_en``'s budget is
 given on ``clk``, and hold between the asynchronous clocks is false-pathed.
 The check fails there and the miss is listed in tb/pending
-(pds_top.scan_en_sensor_hold). A budget on ``sensor_clk`` as well would time
-them, with the top's hold repair behind it; we did not try it in this
-release. At the top the partitions' ``scan_en`` pins are timed through their
+(pds_top.scan_en_sensor_hold). A probe on the same database with ``scan_en``
+also budgeted on ``sensor_clk`` (``set_input_delay -add_delay``, 3,000 ps late
+and 0 ps early, in a scratch copy of the SDC) timed all 1,055 enables both
+ways and passed at SS and FF, the worst hold still +7.2 ps at FF at a
+``clk``-domain enable. The change is not in release 1.4's shift SDC, because
+it needs the top's sign-off run again. At the top the partitions' ``scan_en`` pins are timed through their
 views, which are written with ``scan_en`` free.

@@ -137,7 +137,9 @@ Open:
   `sensor_clk`) is not timed, because `scan_en`'s budget is given on `clk` and
   hold between the asynchronous clocks is false-pathed. Every other enable of
   every level is timed both ways and meets (the top's worst hold +7.2 ps at
-  FF). Listed in tb/pending.
+  FF). A probe with `scan_en` also budgeted on `sensor_clk` timed all 1,055
+  enables and passed; it needs the top's sign-off run again. Listed in
+  tb/pending.
 - The slice's port-register skew at SS is 48.2 ps against release 1.3's aim
   of 35 ps (limit 55.5; 44.7 ps in 1.3). Its latest port register,
   u_rda.in_addr[7], hangs on a register-tree leaf north of the row whose feed
