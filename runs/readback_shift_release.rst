@@ -185,3 +185,21 @@ ways and passed at SS and FF, the worst hold still +7.2 ps at FF at a
 ``clk``-domain enable. The change is not in release 1.4's shift SDC, because
 it needs the top's sign-off run again. At the top the partitions' ``scan_en`` pins are timed through their
 views, which are written with ``scan_en`` free.
+
+After the make, ``make -j 2 release-bars-pds_slice release-bars-pds_seq``
+(19:50 to 20:06, beside the make's last two checks, which write nothing that
+the bars read) and then ``make release-bars-pds_top`` (20:06 to 20:44) gave
+pds_seq PASS (29 passed), pds_slice FAIL on its mutant bar alone (83.3%, the
+tool row in tb/pending, as in every earlier release), and pds_top FAIL on drc
+rule M4.W.3 (the other tool row) and on levels, which reads the slice's
+failing release report. ``make handoff`` then wrote the 39 hand-off files
+(runs/handoff_sums.txt).
+
+Not checked
+-----------
+
+- Hold from ``scan_en`` into the sensor domain's 75 enables (above).
+- The readback bench's gaps (above).
+- The three-stream latency figure of the interface specification (10 cycles)
+  is derived from the align unit's merge rule, not measured by a bench run.
+

@@ -127,11 +127,11 @@ Open:
   (83.3%, 85 needed). Two survivors only widen a register file's gate enable,
   which sign-off sets aside for a kit RAM's pin names but not for the ASAP7
   kit's fakeregfile; the extra bench tests/slice_gate_tb.sv catches both and
-  stands in. After release 1.3's make, `signoff run --release` (make
+  stands in. After release 1.4's make, `signoff run --release` (make
   release-bars-LEVEL) gave PASS at pds_seq, FAIL at pds_slice on this item
   alone, and FAIL at pds_top on the M4.W.3 tool row and on levels, which
   reads the slice's failing release report; the top's bar ran after the
-  partitions' bars had ended.
+  partitions' bars had ended (as on release 1.3).
 - `make scan-enable` fails at the top: hold from `scan_en` into the sensor
   domain's 75 scan enables (u_sensor_if's flops and two clock gates on
   `sensor_clk`) is not timed, because `scan_en`'s budget is given on `clk` and
