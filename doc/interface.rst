@@ -290,7 +290,8 @@ of a packet is a header; its bits 63 to 60 give the type. Every packet takes
 effect in stream order. A packet other than a task (a configuration packet)
 takes effect only after the programs of all earlier tasks have ended.
 ``task_ready`` falls at most four words after a packet that has to wait, not
-counting packets of an ignored type, which are taken without waiting.
+counting packets of an ignored type. How many of those are taken while a
+packet waits is free.
 
 .. list-table::
    :header-rows: 1
