@@ -96,3 +96,60 @@ count.
 
 These are weaknesses of the bench only in the sense that performance and
 arbitration order are not checked where the specification leaves them open.
+
+Base register readback
+----------------------
+
+Every case of the bench reads all eight base registers back through items 3
+and 4 (Interface specification, Task stream), but only register 3 is ever
+written with bit 39 set (the config case), so in the other seven the upper
+bits read back are 0 in both the RTL and a readback that loses one of them.
+Readback of register 2 through ``base_rows[118:80]`` (seq_mmio.v, the
+readback select), which drops its bit 39, therefore passed every test of CI.
+
+tests/base_readback_tb.sv, an extra bench of pds_top, answers it without a
+change to the RTL. It reads every register back after reset (0), writes each
+with a value of its own and then with its complement, so that every one of the
+320 bits is read back as 0 and as 1 through both items and a value read from
+the wrong register shows, then random values under random back-pressure on
+the status stream, then one register alone, and last a core reset alone, after
+which every register must read 0 (Interface specification, Clocks and
+resets). Base packet bits 59 and 55:40 and readback index bits 7:3, which are
+not fields, carry nonzero values throughout. It checks every status word and
+the port rule on the status stream, and that no launch or AXI request
+appears.
+
+Run by itself under Verilator 5.046, with the kit's ICG model for the clock
+gates, it printed BENCH PASS on the RTL with seeds 1, 2, 3 and 7 (96 headers,
+192 words, 884 cycles), and BENCH FAIL on that fault::
+
+    ERROR cycle 236: data word 0x00000027, expected 0x000000a7
+    BENCH FAIL
+
+It also printed BENCH FAIL on each of the other 14 faults of that kind that
+were tried: for every register, its readback range one bit short at the top
+(bit 39 lost) or at the bottom (the value shifted down one bit).
+
+It shares the ports, clocks, resets and stimulus steps of pds_top with
+tests/readback_order_tb.sv through tests/top_bench_ports.svh. Run by itself in
+the same way with seeds 1, 2 and 3, readback_order_tb printed the same lines
+on that include as before it.
+
+With it, ``signoff run signoff/pds_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the RTL and benches of the
+commit that adds it gave SIGNOFF PARTIAL with all five groups passing: lines
+100% (997 of 997), branches 100% (535 of 535), mutants 90% of all (27 of 30;
+86.7% by pds_tb alone) and 95% of control (19 of 20). The survivors of that
+draw are the early-residue round robin (seq_align.v flush_last) and the AR
+arbiter's ``!found`` (seq_arbiter.v), whose order the specification leaves
+free, a slice bank's clock enable widened (pds_slice.v, bank_clock_enable),
+the kind of gate mutant that the extra bench tests/slice_gate_tb.sv of
+pds_slice is there for (whether it catches this one was not run), and, among
+control mutants, a shared write enabled by an empty half mask (slice_arb.v),
+which the sequencer never sends. The
+base-register mutant above is not among the draw's 30, so the figures do not
+count it; the runs of the bench by itself above are what show it caught.
+
+Not covered by this bench: the base registers as the burst engines use them
+(their address bits), which only the cases exercise, with bit 39 clear in
+every register but register 3.

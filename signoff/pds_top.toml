@@ -59,6 +59,13 @@ top = "readback_order_tb"
 files = ["tests/readback_order_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Every base register written with a value, its complement and a random value, read back through items 3
+# and 4, and cleared by a core reset alone.
+[[extra_bench]]
+top = "base_readback_tb"
+files = ["tests/base_readback_tb.sv"]
+plusargs = ["+seed=1"]
+
 # CROSSINGS
 # The sensor interface crosses between clk and sensor_clk by four-phase handshakes, each request and
 # acknowledge through pds_sync (Interface specification, Sensor).

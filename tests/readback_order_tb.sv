@@ -8,96 +8,7 @@ module readback_order_tb;
     localparam logic [31:0] DESCRIPTOR_6 = 32'h5a5a_0006;
     localparam logic [31:0] DESCRIPTOR_7 = 32'hc0de_0007;
 
-    real period_ns = 1.111;
-    int  seed = 1;
-
-    // CLOCKS AND RESETS
-    logic clk = 1'b0;
-    logic sensor_clk = 1'b0;
-    logic rst_n = 1'b0;
-    logic sensor_rst_n = 1'b0;
-
-    initial begin
-        void'($value$plusargs("period_ns=%f", period_ns));
-        forever #(period_ns / 2.0) clk = ~clk;
-    end
-
-    initial forever #5.0 sensor_clk = ~sensor_clk;
-
-    // DESIGN PORTS
-    logic          task_valid = 1'b0;
-    wire           task_ready;
-    logic [63:0]   task_data = '0;
-    wire           status_valid;
-    logic          status_ready = 1'b0;
-    wire  [31:0]   status_data;
-    wire           launch_valid;
-    logic          launch_ready = 1'b0;
-    wire  [31:0]   launch_data;
-    wire           axi_arvalid;
-    wire  [39:0]   axi_araddr;
-    wire  [7:0]    axi_arlen;
-    wire  [2:0]    axi_arsize;
-    wire  [1:0]    axi_arburst;
-    wire  [3:0]    axi_arid;
-    wire           axi_rready;
-    wire  [3:0]    ex_rda_ready;
-    wire  [511:0]  ex_rda_data;
-    wire  [3:0]    ex_rda_rvalid;
-    wire  [3:0]    ex_rdb_ready;
-    wire  [511:0]  ex_rdb_data;
-    wire  [3:0]    ex_rdb_rvalid;
-    wire  [3:0]    ex_wb_ready;
-    wire  [26:0]   scan_out;
-    wire           alarm;
-
-    pds_top dut (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .sensor_clk    (sensor_clk),
-        .sensor_rst_n  (sensor_rst_n),
-        .scan_en       (1'b0),
-        .scan_in       (27'd0),
-        .scan_out      (scan_out),
-        .task_valid    (task_valid),
-        .task_ready    (task_ready),
-        .task_data     (task_data),
-        .status_valid  (status_valid),
-        .status_ready  (status_ready),
-        .status_data   (status_data),
-        .launch_valid  (launch_valid),
-        .launch_ready  (launch_ready),
-        .launch_data   (launch_data),
-        .axi_arvalid   (axi_arvalid),
-        .axi_arready   (1'b1),
-        .axi_araddr    (axi_araddr),
-        .axi_arlen     (axi_arlen),
-        .axi_arsize    (axi_arsize),
-        .axi_arburst   (axi_arburst),
-        .axi_arid      (axi_arid),
-        .axi_rvalid    (1'b0),
-        .axi_rready    (axi_rready),
-        .axi_rdata     (128'd0),
-        .axi_rid       (4'd0),
-        .axi_rresp     (2'd0),
-        .axi_rlast     (1'b0),
-        .ex_rda_valid  (4'd0),
-        .ex_rda_ready  (ex_rda_ready),
-        .ex_rda_addr   (36'd0),
-        .ex_rda_data   (ex_rda_data),
-        .ex_rda_rvalid (ex_rda_rvalid),
-        .ex_rdb_valid  (4'd0),
-        .ex_rdb_ready  (ex_rdb_ready),
-        .ex_rdb_addr   (36'd0),
-        .ex_rdb_data   (ex_rdb_data),
-        .ex_rdb_rvalid (ex_rdb_rvalid),
-        .ex_wb_valid   (4'd0),
-        .ex_wb_ready   (ex_wb_ready),
-        .ex_wb_addr    (32'd0),
-        .ex_wb_mask    (16'd0),
-        .ex_wb_data    (512'd0),
-        .alarm         (alarm)
-    );
+    `include "top_bench_ports.svh"
 
     // PROGRAMS
     // Words 0 to 2 count x5 down from ITERATIONS and then write x10 to LAUNCH. Word 4 writes LAUNCH at once.
@@ -111,9 +22,6 @@ module readback_order_tb;
     localparam int SHORT_ENTRY = 12'h020;
 
     // MONITOR STATE
-    int          cycle = 0;
-    int          errors = 0;
-    int          task_transfers = 0;
     int          last_task_cycle = 0;
     int          previous_task_cycle = 0;
     int          launches = 0;
@@ -127,24 +35,12 @@ module readback_order_tb;
     int          sample_base = 0;              // sensor samples that the lag check no longer counts
     bit          lag_check = 1'b0;
     bit          header_allowed = 1'b1;
-    bit          held = 1'b0;
-    logic [31:0] held_data;
-
-    task automatic fail(string what);
-        errors++;
-        $display("ERROR cycle %0d: %s", cycle, what);
-        if (errors >= 10) begin
-            $display("BENCH FAIL after %0d errors", errors);
-            $finish;
-        end
-    endtask
 
     // TRANSFER MONITOR
     always @(posedge clk) begin
         int lag;
 
         if (task_valid && task_ready) begin
-            task_transfers++;
             previous_task_cycle = last_task_cycle;
             last_task_cycle = cycle;
         end
@@ -159,13 +55,7 @@ module readback_order_tb;
                 void'(launch_expect.pop_front());
         end
 
-        // Port rule: valid holds, with stable data, until its transfer.
-        if (rst_n && held && !status_valid)
-            fail("status_valid withdrawn before its transfer");
-        if (rst_n && held && status_valid && status_data != held_data)
-            fail($sformatf("status word changed from 0x%08h to 0x%08h while waiting", held_data, status_data));
-        held = status_valid && !status_ready;
-        held_data = status_data;
+        check_status_hold();
 
         if (data_due && status_ready && !status_valid)
             fail("readback data word not offered in the cycle after its header");
@@ -215,29 +105,10 @@ module readback_order_tb;
             sample_base++;
         end
 
-        if (cycle > CYCLE_LIMIT) begin
-            $display("BENCH FAIL watchdog: still running after %0d cycles", cycle);
-            $finish;
-        end
-        cycle++;
+        next_cycle();
     end
 
     // STIMULUS STEPS
-    task automatic send_words(input logic [63:0] words [$]);
-        int count;
-        count = task_transfers;
-        @(negedge clk);
-        foreach (words[i]) begin
-            task_valid = 1'b1;
-            task_data = words[i];
-            do
-                @(negedge clk);
-            while (task_transfers == count);
-            count = task_transfers;
-        end
-        task_valid = 1'b0;
-    endtask
-
     function automatic logic [63:0] program_word(input int first, input int count);
         return {4'd2, 43'd0, 9'(count), 8'(first)};
     endfunction
@@ -261,11 +132,6 @@ module readback_order_tb;
     task automatic expect_readback(input int item, input int index, input logic [31:0] value);
         status_expect.push_back({2'd2, 19'd0, 3'(item), 8'(index)});
         status_expect.push_back(value);
-    endtask
-
-    task automatic wait_cycles(input int count);
-        repeat (count)
-            @(negedge clk);
     endtask
 
     task automatic wait_readbacks(input string what, input int limit);
@@ -357,16 +223,7 @@ module readback_order_tb;
         int index;
         logic [31:0] value;
 
-        void'($value$plusargs("seed=%d", seed));
-        void'($urandom(seed));
-
-        // reset
-        wait_cycles(48);
-        rst_n = 1'b1;
-        sensor_rst_n = 1'b1;
-        wait_cycles(20);
-        status_ready = 1'b1;
-        launch_ready = 1'b1;
+        start_bench();
 
         // programs and descriptors
         send_words('{program_word(0, 5),
@@ -418,10 +275,7 @@ module readback_order_tb;
         // Random backpressure on the status stream. No sample waits near a sample interval, so none may be
         // dropped here either.
         fork
-            forever begin
-                @(negedge clk);
-                status_ready = $urandom_range(0, 1);
-            end
+            random_status_ready();
         join_none
         for (int number = 0; number < 12; number++) begin
             item = number % 4 == 3 ? 5 : number % 3;
@@ -444,11 +298,7 @@ module readback_order_tb;
         if (headers != 20)
             fail($sformatf("%0d readback headers, expected 20", headers));
         $display("bench: %0d headers, %0d samples, %0d launches in %0d cycles", headers, samples_seen, launches, cycle);
-        if (errors == 0)
-            $display("BENCH PASS");
-        else
-            $display("BENCH FAIL");
-        $finish;
+        end_bench();
     end
 
 endmodule

@@ -107,7 +107,12 @@ Closed, each with its run:
   to V5 on the views and A1 to A5 on release 1.3), the reference model and
   its cases, the protocol model, the RTL and the testbench (every run passes
   at every level, with the locked bench unchanged, and the extra bench
-  tests/readback_order_tb.sv in coverage and mutants).
+  tests/readback_order_tb.sv in coverage and mutants). The extra bench
+  tests/base_readback_tb.sv, added after release 1.4 with no change to the
+  RTL, reads every bit of every base register back as 0 and as 1 (the run
+  record "Mutants and coverage", section Base register readback); it runs in
+  CI's coverage and mutants of pds_top and was not in release 1.4's sign-off
+  runs.
 - Shift timing of every register at every level, in sign-off and in flat
   timing (`make shift-clocking` counts the stopped gates).
 - Hand-off views as in release 1.2, written one session a corner; `make
@@ -195,7 +200,7 @@ top's sign-off report is newer than its GDS.
 | rtl/ | the design, one module per file |
 | tb/ | the top-level testbench, unit benches and the behavioural models of the memories and the sensor |
 | model/ | the Python reference model, its RV32I assembler and case generator, and the Murphi models |
-| tests/ | test programs (tests/programs) and the cases that the model writes (tests/cases) |
+| tests/ | test programs (tests/programs), the cases that the model writes (tests/cases) and the extra benches of pds_slice and pds_top |
 | constraints/ | SDC by level and mode |
 | flow/ | OpenROAD-flow-scripts configuration and our Tcl hooks, by level |
 | scripts/ | our own checks: floorplan, layout, clock and supply, scan flush, four-state reset, flat timing, `scan_en` to every enable, the views against flat timing, the views written twice, the known risks' figures and the nested SRAM pins; the hand-off files' sums and the mutant seed probe |
