@@ -833,6 +833,17 @@ on the operand and writeback ports, a scheduler on the launch port and a status
 receiver, and an AXI protocol monitor on both channels. The partitions are
 tested where they stand, in the top's bench.
 
+The bench's AXI memory finds a beat by address bits 19:4 alone (its image holds
+1 MB), so it cannot tell apart addresses that differ only above bit 19. The
+extra bench tests/axi_address_tb.sv answers AXI reads itself and compares
+every burst on the AR channel in full with the bursts that the queued commands
+give (Interface specification, Sequencer): every base register with bit 39 set
+and with each bit 39:4 as 0 and as 1 (bits 3:2 show in the beat count),
+offsets with each bit 31:4 as 0 and as 1, sums that carry into bits 39:20 and
+one that wraps modulo 2^40, and commands split at 4 KB boundaries whose later
+bursts carry into the upper bits, on each of the three engines. Sign-off runs
+it in coverage and mutants at pds_top and pds_seq.
+
 The write network's credits, per-bank queues with writeback priority, task
 slots and launch ordering are model-checked in Murphi (``make model``); the
 section Protocol model below gives the result.

@@ -150,6 +150,118 @@ which the sequencer never sends. The
 base-register mutant above is not among the draw's 30, so the figures do not
 count it; the runs of the bench by itself above are what show it caught.
 
-Not covered by this bench: the base registers as the burst engines use them
-(their address bits), which only the cases exercise, with bit 39 clear in
-every register but register 3.
+The base registers as the burst engines use them, through their address
+bits, are checked by the bench of the next section.
+
+AXI read address
+----------------
+
+The testbench's AXI memory finds a beat by address bits 19:4 alone (its image
+holds 1 MB), so a read whose address differs only in bits 39:20 returns the
+same data, and no test compared ARADDR with the address that the
+specification gives (Interface specification, Sequencer). Some cases write bit
+39 into a base register, but no read could show it. A fault anywhere in the
+address path above bit 19 therefore passed every test of CI, for example
+register 2 taken as ``base_rows[118:82]`` in the base select of the burst
+command (seq_mmio.v), which sends the third burst of the first task below to
+0x0000012040 instead of 0x8000012040.
+
+tests/axi_address_tb.sv, an extra bench of pds_top that sign-off runs in
+coverage and mutants at pds_top and at pds_seq, answers it without a change to
+the RTL. It answers the reads with the testbench's AXI memory and protocol
+monitor as they are, and compares every burst on the AR channel in full with
+the bursts that the queued commands give: a command's first burst starts at its
+first beat and belongs to a command not yet started, each later burst on the
+same ID starts where the one before ended, no burst has more than 16 beats or
+crosses 4 KB, a command gets all its beats (one more when A is misaligned) and
+no more, and the launch comes only after every beat of every command was
+requested and returned. Its tasks, each a program of BURST_OFFSET,
+BURST_ROWS and BURST_GO writes and a LAUNCH:
+
+* every base register at 0x8000010000 + 0x1000 x i, offset 0x40, one row:
+  bursts at 0x8000010040 to 0x8000017040;
+* every register with a value of its own and then with its complement, offset
+  0, one to three rows: each base bit 39:4 is in an address as 0 and as 1 from
+  every register, and bits 3:2 show in the beat count;
+* an offset and its complement on a zero base: each offset bit 31:4 as 0 and
+  as 1;
+* sums that carry from bit 20 into bit 32 (0x00fff00000 + 0x00100000) and from
+  bit 4 into bit 39 (0x7ffffffff0 + 0x10), one that wraps modulo 2^40
+  (0xfffffffff0 + 0x24 gives 0x0000000014), a sum with carries into bit 32
+  split at 16 beats (0x0fffffff00 + 0x80000000, 17 beats), and commands split
+  at 4 KB boundaries whose later bursts carry into the upper bits: 0x7ffffffff0
+  then 0x8000000000 once on each of the three engines, 0x1334566fc4 in bursts of
+  4, 16, 16 and 5 beats, 0xa55a5ffff8 and 0x40ffffeffc;
+* three random tasks of 16 commands with random base values, offsets, rows,
+  destinations and kinds, under random ARREADY, random gaps and beats of
+  different IDs interleaved.
+
+At the end every address bit 39:4 must have been seen as 0 and as 1 on every
+engine. Built once with the carry task and the random tasks left out, the bench
+failed on that check ("address bit 5 never 1 on engine 2" and others).
+
+Run by itself under Verilator 5.046, with the kit's ICG model for the clock
+gates, it printed BENCH PASS on the RTL with seeds 1, 2, 3 and 7 (98 to 107
+bursts, 390 to 532 beats). Each of the faults below, applied alone, was built
+and run in the same way with seed 1: every one gave BENCH FAIL, and every one
+gave BENCH PASS in all 11 runs of pds_tb built the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first error of axi_address_tb
+   * - bit 39 lost in the base select, for each register alone
+       (``base_rows[38:2]``, ``[78:42]``, ... ``[318:282]``, seq_mmio.v)
+     - the register's burst of the first task, at 0x0000010040 + 0x1000 x i,
+       starts no queued command
+   * - bits 39:24 of register 2 lost (``base_rows[103:82]``)
+     - burst at 0x0000012040 starts no queued command
+   * - ``{8'b1, burst_offset[31:2]}`` in command_word_address (seq_mmio.v)
+     - burst at 0x8100010040 starts no queued command
+   * - the sum's carry from bit 31 into bit 32 lost (seq_mmio.v)
+     - burst at 0x0f7fffff00 of 16 beats starts no queued command
+   * - bit 39 lost in cmd_addr (seq_mmio.v), in the command queue's word
+       (pds_seq.v), in the engine's load (seq_burst.v), or at ARADDR
+       (seq_arbiter.v)
+     - burst at 0x0000010040 starts no queued command
+   * - the engine's next burst address carrying no further than bit 23
+       (seq_burst.v)
+     - burst at 0x7fff000000 continues command 0 at 0x8000000000
+
+With it, ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the RTL and benches of the
+commit that adds it gave SIGNOFF PARTIAL with all five groups passing at both
+levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all mutants (bar 85%)
+     - control (bar 70%)
+     - lines
+     - branches
+   * - pds_top
+     - 27 of 30 (90%; 86.7% by pds_tb alone)
+     - 19 of 20 (95%)
+     - 997 of 997
+     - 535 of 535
+   * - pds_seq
+     - 30 of 30 (3 set aside by rule and redrawn)
+     - 16 of 20 (80%)
+     - 627 of 627
+     - 355 of 355
+
+The draws hold none of the faults above, so the figures do not count them.
+mutants.csv names a run of pds_tb as the catcher of every caught mutant but
+one at the top, which readback_order_tb caught. The survivors are those of the section above at the
+top, and at pds_seq the four control survivors listed at the head of this
+record (shared_open checking one slice, the load hazard always stalling, the
+early-residue round robin, the fetch buffer never valid).
+
+The packet words of pds_top (program load, task, base register, readback)
+moved into tests/top_bench_ports.svh with the ports, which the three extra
+benches of pds_top now share. Run by themselves in the same way with seeds 1,
+2 and 3, readback_order_tb and base_readback_tb printed the same lines as
+before the move.

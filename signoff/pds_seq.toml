@@ -37,6 +37,19 @@ lef = "views/thermal_sensor.lef"
 lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
 model = ["tb/pds_sensor_pkg.sv", "tb/thermal_sensor_model.sv"]
 
+# Burst commands against every AR address bit: each base register with bit 39 set, with a value and its
+# complement, an offset and its complement, carries into bits 39:20, a sum that wraps modulo 2^40, and
+# bursts split at 4 KB boundaries, all compared in full with the addresses the commands give. The bench
+# is the top's, so it names the top's other RTL and models as the design's bench does.
+[[extra_bench]]
+top = "axi_address_tb"
+files = ["tb/models/fakeregfile_64x64.v", "tb/models/fakeregfile_128x64.v", "tb/pds_sensor_pkg.sv",
+         "tb/thermal_sensor_model.sv", "rtl/pds_ram_64x64_1r1w.v", "rtl/pds_ram_128x64_1r1w.v",
+         "rtl/slice_rdport.v", "rtl/slice_wbpipe.v", "rtl/slice_wq.v", "rtl/slice_arb.v", "rtl/pds_slice.v",
+         "rtl/top_reset.v", "rtl/top_pkt.v", "rtl/top_status.v", "rtl/top_wnet.v", "rtl/top_sensor_if.v",
+         "rtl/pds_top.v", "tb/axi_mem.sv", "tb/axi_monitor.sv", "tests/axi_address_tb.sv"]
+plusargs = ["+seed=1"]
+
 # AXI read requests are whole 16-byte beats (address bits 3:0 zero, ARSIZE 4), incrementing bursts of at
 # most 16 beats (ARLEN bits 7:4 zero) and carry the burst engine's number in the low ID bits; the beat
 # counters know where a burst ends, so RLAST is not read (Interface specification, Ports of pds_top).

@@ -66,6 +66,14 @@ top = "base_readback_tb"
 files = ["tests/base_readback_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Burst commands against every AR address bit: each base register with bit 39 set, with a value and its
+# complement, an offset and its complement, carries into bits 39:20, a sum that wraps modulo 2^40, and
+# bursts split at 4 KB boundaries, all compared in full with the addresses the commands give.
+[[extra_bench]]
+top = "axi_address_tb"
+files = ["tests/axi_address_tb.sv", "tb/axi_mem.sv", "tb/axi_monitor.sv"]
+plusargs = ["+seed=1"]
+
 # CROSSINGS
 # The sensor interface crosses between clk and sensor_clk by four-phase handshakes, each request and
 # acknowledge through pds_sync (Interface specification, Sensor).

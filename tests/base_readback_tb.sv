@@ -63,16 +63,6 @@ module base_readback_tb;
         end
     endtask
 
-    // Type 4: index in bits 58:56, byte address in 39:0. Bit 59 and bits 55:40 are not fields.
-    function automatic logic [63:0] base_word(input int index, input logic [39:0] value);
-        return {4'd4, 1'b1, 3'(index), 16'($urandom), value};
-    endfunction
-
-    // Type 6: item in bits 10:8, index in 7:0. Items 3 and 4 read the register that index bits 2:0 select.
-    function automatic logic [63:0] readback_word(input int item, input logic [7:0] index);
-        return {4'd6, 49'd0, 3'(item), index};
-    endfunction
-
     task automatic write_bases(input logic [39:0] values [REGISTERS]);
         logic [63:0] words [$];
         for (int index = 0; index < REGISTERS; index++) begin

@@ -109,18 +109,6 @@ module readback_order_tb;
     end
 
     // STIMULUS STEPS
-    function automatic logic [63:0] program_word(input int first, input int count);
-        return {4'd2, 43'd0, 9'(count), 8'(first)};
-    endfunction
-
-    function automatic logic [63:0] task_word(input int entry, input logic [31:0] argument);
-        return {4'd1, 8'd0, 8'd0, 12'(entry), argument};
-    endfunction
-
-    function automatic logic [63:0] readback_word(input int item, input int index);
-        return {4'd6, 49'd0, 3'(item), 8'(index)};
-    endfunction
-
     function automatic logic [63:0] settings_word(input int configuration, input int sampling, input int interval);
         return {4'd5, 32'd0, 12'(THRESHOLD), 8'(interval), 3'd0, 1'(sampling), 4'(configuration)};
     endfunction

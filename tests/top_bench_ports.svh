@@ -35,6 +35,21 @@
     wire  [1:0]    axi_arburst;
     wire  [3:0]    axi_arid;
     wire           axi_rready;
+`ifdef TOP_BENCH_AXI_MEMORY                   // defined by a bench whose axi_mem drives these
+    wire           axi_arready;
+    wire           axi_rvalid;
+    wire  [127:0]  axi_rdata;
+    wire  [3:0]    axi_rid;
+    wire  [1:0]    axi_rresp;
+    wire           axi_rlast;
+`else
+    wire           axi_arready = 1'b1;
+    wire           axi_rvalid = 1'b0;
+    wire  [127:0]  axi_rdata = '0;
+    wire  [3:0]    axi_rid = '0;
+    wire  [1:0]    axi_rresp = '0;
+    wire           axi_rlast = 1'b0;
+`endif
     wire  [3:0]    ex_rda_ready;
     wire  [511:0]  ex_rda_data;
     wire  [3:0]    ex_rda_rvalid;
@@ -63,18 +78,18 @@
         .launch_ready  (launch_ready),
         .launch_data   (launch_data),
         .axi_arvalid   (axi_arvalid),
-        .axi_arready   (1'b1),
+        .axi_arready   (axi_arready),
         .axi_araddr    (axi_araddr),
         .axi_arlen     (axi_arlen),
         .axi_arsize    (axi_arsize),
         .axi_arburst   (axi_arburst),
         .axi_arid      (axi_arid),
-        .axi_rvalid    (1'b0),
+        .axi_rvalid    (axi_rvalid),
         .axi_rready    (axi_rready),
-        .axi_rdata     (128'd0),
-        .axi_rid       (4'd0),
-        .axi_rresp     (2'd0),
-        .axi_rlast     (1'b0),
+        .axi_rdata     (axi_rdata),
+        .axi_rid       (axi_rid),
+        .axi_rresp     (axi_rresp),
+        .axi_rlast     (axi_rlast),
         .ex_rda_valid  (4'd0),
         .ex_rda_ready  (ex_rda_ready),
         .ex_rda_addr   (36'd0),
@@ -132,6 +147,26 @@
             $finish;
         end
     endtask
+
+    // PACKET WORDS (Interface specification, Task stream)
+    function automatic logic [63:0] program_word(input int first, input int count);
+        return {4'd2, 43'd0, 9'(count), 8'(first)};
+    endfunction
+
+    function automatic logic [63:0] task_word(input int entry, input logic [31:0] argument);
+        return {4'd1, 8'd0, 8'd0, 12'(entry), argument};
+    endfunction
+
+    // Type 4: index in bits 58:56, byte address in 39:0. Bit 59 and bits 55:40 are not fields and carry
+    // random values.
+    function automatic logic [63:0] base_word(input int index, input logic [39:0] value);
+        return {4'd4, 1'b1, 3'(index), 16'($urandom), value};
+    endfunction
+
+    // Type 6: item in bits 10:8, index in 7:0.
+    function automatic logic [63:0] readback_word(input int item, input int index);
+        return {4'd6, 49'd0, 3'(item), 8'(index)};
+    endfunction
 
     task automatic send_words(input logic [63:0] words [$]);
         int count;

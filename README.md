@@ -112,7 +112,11 @@ Closed, each with its run:
   RTL, reads every bit of every base register back as 0 and as 1 (the run
   record "Mutants and coverage", section Base register readback); it runs in
   CI's coverage and mutants of pds_top and was not in release 1.4's sign-off
-  runs.
+  runs. The extra bench tests/axi_address_tb.sv, added after release 1.4 in
+  the same way, answers AXI reads itself and compares every AR address, all
+  40 bits, with the address that the specification gives (the run record
+  "Mutants and coverage", section AXI read address); it runs in CI's coverage
+  and mutants of pds_top and pds_seq.
 - Shift timing of every register at every level, in sign-off and in flat
   timing (`make shift-clocking` counts the stopped gates).
 - Hand-off views as in release 1.2, written one session a corner; `make
@@ -200,7 +204,7 @@ top's sign-off report is newer than its GDS.
 | rtl/ | the design, one module per file |
 | tb/ | the top-level testbench, unit benches and the behavioural models of the memories and the sensor |
 | model/ | the Python reference model, its RV32I assembler and case generator, and the Murphi models |
-| tests/ | test programs (tests/programs), the cases that the model writes (tests/cases) and the extra benches of pds_slice and pds_top |
+| tests/ | test programs (tests/programs), the cases that the model writes (tests/cases) and the extra benches of pds_slice, pds_seq and pds_top |
 | constraints/ | SDC by level and mode |
 | flow/ | OpenROAD-flow-scripts configuration and our Tcl hooks, by level |
 | scripts/ | our own checks: floorplan, layout, clock and supply, scan flush, four-state reset, flat timing, `scan_en` to every enable, the views against flat timing, the views written twice, the known risks' figures and the nested SRAM pins; the hand-off files' sums and the mutant seed probe |
