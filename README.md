@@ -113,10 +113,11 @@ Closed, each with its run:
   record "Mutants and coverage", section Base register readback); it runs in
   CI's coverage and mutants of pds_top and was not in release 1.4's sign-off
   runs. The extra bench tests/axi_address_tb.sv, added after release 1.4 in
-  the same way, answers AXI reads itself and compares every AR address, all
-  40 bits, with the address that the specification gives (the run record
-  "Mutants and coverage", section AXI read address); it runs in CI's coverage
-  and mutants of pds_top and pds_seq.
+  the same way, compares every AR burst, all 40 address bits, with the
+  bursts that the specification gives for the queued commands (the run
+  record "Mutants and coverage", section AXI read address); it runs in CI's
+  coverage and mutants of pds_top and pds_seq and was not in release 1.4's
+  sign-off runs.
 - Shift timing of every register at every level, in sign-off and in flat
   timing (`make shift-clocking` counts the stopped gates).
 - Hand-off views as in release 1.2, written one session a corner; `make
